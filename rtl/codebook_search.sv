@@ -1,0 +1,218 @@
+// Codebook search
+
+module codebook_search (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 load,
+  input  logic [3:0]           beam,
+  input  logic [15:0][23:0]    values,
+  output logic                 best_valid,
+  output logic [3:0]           best_beam,
+  output logic [5:0]           best_hypothesis,
+  output logic signed [27:0]   best_score
+);
+
+  localparam int POWER = 0;
+  localparam int REAL = 4;
+  localparam int IMAGINARY = 10;
+
+  // Pair order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  localparam int PAIR_01 = 0;
+  localparam int PAIR_02 = 1;
+  localparam int PAIR_03 = 2;
+  localparam int PAIR_12 = 3;
+  localparam int PAIR_13 = 4;
+  localparam int PAIR_23 = 5;
+
+  logic                 running;
+  logic [3:0]           group;
+  logic [3:0]           held_beam;
+
+  logic [1:0]           digit_2;
+  logic [1:0]           digit_3;
+  logic [1:0]           rotation [9];
+  logic [26:0]          term [9];
+  logic [1:0]           carries [3];
+  logic [25:0]          power_sum;
+
+  logic                 stage_valid [1:4];
+  logic                 stage_first [1:4];
+  logic                 stage_final [1:4];
+  logic [3:0]           stage_beam [1:4];
+  logic [3:0]           stage_group [1:4];
+
+  logic signed [25:0]   powers;
+  logic signed [26:0]   common;
+  logic signed [26:0]   pair_even;
+  logic signed [26:0]   pair_odd;
+  logic signed [27:0]   base;
+  logic signed [27:0]   score [4];
+  logic signed [27:0]   lower_score;
+  logic signed [27:0]   upper_score;
+  logic [1:0]           lower_digit;
+  logic [1:0]           upper_digit;
+  logic signed [27:0]   candidate_score;
+  logic [1:0]           candidate_digit;
+
+  // Pick Re or Im by the rotation and invert for -Re and -Im
+  function automatic logic [26:0] rotated(
+    input logic [1:0]  turn,
+    input logic [23:0] real_part,
+    input logic [23:0] imaginary_part
+  );
+    logic [23:0] chosen;
+    logic [26:0] extended;
+    chosen = turn[0] ? imaginary_part : real_part;
+    extended = {{3{chosen[23]}}, chosen};
+    return (turn[0] ^ turn[1]) ? ~extended : extended;
+  endfunction
+
+  // Step sixteen groups of four hypotheses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      group <= '0;
+    end else if (load) begin
+      running <= 1'b1;
+      group <= '0;
+    end else if (running) begin
+      group <= group + 4'd1;
+      running <= group != 4'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held_beam <= beam;
+    end
+  end
+
+  // Rotate the pair terms for this group
+  // A group shares d2 and d3, and d1 + 2 negates the panel-1 terms, so two sums cover four hypotheses.
+  assign digit_2 = group[1:0];
+  assign digit_3 = group[3:2];
+
+  always_comb begin
+    rotation[0] = 2'd0 - digit_2;
+    rotation[1] = 2'd0 - digit_3;
+    rotation[2] = digit_2 - digit_3;
+    rotation[3] = 2'd0;
+    rotation[4] = 2'd0 - digit_2;
+    rotation[5] = 2'd0 - digit_3;
+    rotation[6] = 2'd3;
+    rotation[7] = 2'd1 - digit_2;
+    rotation[8] = 2'd1 - digit_3;
+  end
+
+  always_comb begin
+    term[0] = rotated(rotation[0], values[REAL + PAIR_02], values[IMAGINARY + PAIR_02]);
+    term[1] = rotated(rotation[1], values[REAL + PAIR_03], values[IMAGINARY + PAIR_03]);
+    term[2] = rotated(rotation[2], values[REAL + PAIR_23], values[IMAGINARY + PAIR_23]);
+    term[3] = rotated(rotation[3], values[REAL + PAIR_01], values[IMAGINARY + PAIR_01]);
+    term[4] = rotated(rotation[4], values[REAL + PAIR_12], values[IMAGINARY + PAIR_12]);
+    term[5] = rotated(rotation[5], values[REAL + PAIR_13], values[IMAGINARY + PAIR_13]);
+    term[6] = rotated(rotation[6], values[REAL + PAIR_01], values[IMAGINARY + PAIR_01]);
+    term[7] = rotated(rotation[7], values[REAL + PAIR_12], values[IMAGINARY + PAIR_12]);
+    term[8] = rotated(rotation[8], values[REAL + PAIR_13], values[IMAGINARY + PAIR_13]);
+    for (int s = 0; s < 3; s++) begin
+      carries[s] = 2'(rotation[3 * s][0] ^ rotation[3 * s][1])
+                 + 2'(rotation[3 * s + 1][0] ^ rotation[3 * s + 1][1])
+                 + 2'(rotation[3 * s + 2][0] ^ rotation[3 * s + 2][1]);
+    end
+  end
+
+  assign power_sum = 26'($signed(values[POWER]))
+                   + 26'($signed(values[POWER + 1]))
+                   + 26'($signed(values[POWER + 2]))
+                   + 26'($signed(values[POWER + 3]));
+
+  // Sum the common and the two panel-1 parts
+  always_ff @(posedge clk) begin
+    powers <= power_sum;
+    common <= term[0] + term[1] + term[2] + 27'(carries[0]);
+    pair_even <= term[3] + term[4] + term[5] + 27'(carries[1]);
+    pair_odd <= term[6] + term[7] + term[8] + 27'(carries[2]);
+  end
+
+  // Score the four hypotheses of the group
+  assign base = 28'(powers) + (28'(common) <<< 1);
+
+  always_ff @(posedge clk) begin
+    score[0] <= base + (28'(pair_even) <<< 1);
+    score[1] <= base + (28'(pair_odd) <<< 1);
+    score[2] <= base - (28'(pair_even) <<< 1);
+    score[3] <= base - (28'(pair_odd) <<< 1);
+  end
+
+  // Keep the lower hypothesis unless the upper one is strictly greater
+  always_ff @(posedge clk) begin
+    if (score[1] > score[0]) begin
+      lower_score <= score[1];
+      lower_digit <= 2'd1;
+    end else begin
+      lower_score <= score[0];
+      lower_digit <= 2'd0;
+    end
+    if (score[3] > score[2]) begin
+      upper_score <= score[3];
+      upper_digit <= 2'd3;
+    end else begin
+      upper_score <= score[2];
+      upper_digit <= 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upper_score > lower_score) begin
+      candidate_score <= upper_score;
+      candidate_digit <= upper_digit;
+    end else begin
+      candidate_score <= lower_score;
+      candidate_digit <= lower_digit;
+    end
+  end
+
+  // Carry the group through the stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid[1] <= 1'b0;
+    end else begin
+      stage_valid[1] <= running;
+    end
+    stage_first[1] <= held_beam == 4'd0 && group == 4'd0;
+    stage_final[1] <= held_beam == 4'd15 && group == 4'd15;
+    stage_beam[1] <= held_beam;
+    stage_group[1] <= group;
+    for (int n = 2; n <= 4; n++) begin
+      if (reset) begin
+        stage_valid[n] <= 1'b0;
+      end else begin
+        stage_valid[n] <= stage_valid[n - 1];
+      end
+      stage_first[n] <= stage_first[n - 1];
+      stage_final[n] <= stage_final[n - 1];
+      stage_beam[n] <= stage_beam[n - 1];
+      stage_group[n] <= stage_group[n - 1];
+    end
+  end
+
+  // Update the running best
+  always_ff @(posedge clk) begin
+    if (stage_valid[4]) begin
+      if (stage_first[4] || candidate_score > best_score) begin
+        best_score <= candidate_score;
+        best_beam <= stage_beam[4];
+        best_hypothesis <= {stage_group[4], candidate_digit};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      best_valid <= 1'b0;
+    end else begin
+      best_valid <= stage_valid[4] && stage_final[4];
+    end
+  end
+
+endmodule
