@@ -1,0 +1,182 @@
+Kumquat-BSEL design review
+==========================
+
+The design plan was reviewed against the requirements before design work began.
+Each finding was worked through as a concrete case, and the plan was then fixed.
+Rows DR-1 to DR-13 are the findings of that review. Rows SR-1 to SR-5 are cases
+that the plan left open and that *Kumquat-BSEL interface* now settles.
+
+Tests are named by their testbench runs (``workload``, ``reset``, ``config``,
+``extremes``, ``cophase``, ``incomplete``, ``overrun``, ``pending``,
+``saturate`` and ``random`` with two seeds) or by the flow's own checks.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Hypothesis digits were counted from p, so panel 3 was never phased. With
+       x1 = x2 = x0 and x3 = −x0 the true best (1, 1, 1, −1) scores 16P, the
+       plan found 4P, and h to h + 3 always tied.
+     - Panel p (1 to 3) takes j^d_p with d_p = (h >> 2(p − 1)) & 3, and the
+       interface states the pair-term table.
+     - ``cophase``
+   * - DR-2
+     - high
+     - With occasions in consecutive symbols and a beat every nine cycles, the
+       next ``first`` came about 2,600 cycles after ``last``, inside the
+       4,096-cycle drain. It was dropped, and every second occasion was lost.
+     - The next fill runs during the drain. Beats for drained subbands are
+       written and hold the drain one cycle, and the rest are dropped and
+       counted as overrun.
+     - ``workload`` (no overrun), ``overrun`` (count checked)
+   * - DR-3
+     - high
+     - Rounding in 20 bits wrapped a full-scale beam. At I = 32,767 on every
+       element and shift 12, beam 0 became −128 instead of +127. At shift 0 a
+       4-bit ``shift − 1`` added 32,768.
+     - Round in 21 bits with (1 << shift) >> 1, which is zero at shift 0, then
+       saturate.
+     - ``extremes`` (+32,767 and −32,768 at shifts 0, 6, 12 and 15)
+   * - DR-4
+     - high
+     - Settings loaded at any ``first`` beat. A repeated ``first`` mixed two
+       shifts in one occasion, and the next occasion's ``first`` during a drain
+       changed k and restart for the remaining subbands.
+     - A pending packet loads only when a fill opens. The drain takes k,
+       restart and the occasion number from its own occasion.
+     - ``config``
+   * - DR-5
+     - medium
+     - The drain started at ``last`` while the transform still held the last
+       beats, so their writes met the drain's reads on the single-port macros.
+     - The drain starts a fixed number of cycles after ``last``, once the write
+       pipeline is empty, and the interface states the number.
+     - the beam buffer's read-write assertion in every run, ``workload``
+       (writes during drains)
+   * - DR-6
+     - medium
+     - A missing beat left an unwritten word that fed unknown data into R with
+       no status, and at k = 7 it took about 590 occasions to fade.
+     - Beats are counted per subband. A subband with fewer than 64 is reported
+       incomplete and leaves R unchanged. A flag per subband makes the first
+       complete occasion store R := S.
+     - ``incomplete``, four-state simulation of ``reset``
+   * - DR-7
+     - medium
+     - Resetting the repeaters forced idle slots, so a beat for the next copy
+       in the first cycle after reset was lost, and the port's reset window was
+       two cycles off ``rst_n``.
+     - Repeater registers carry no reset. Only keep, fill, drain, queue and
+       counters reset, and the interface states the cycles.
+     - ``reset``
+   * - DR-8
+     - medium
+     - The four-lane schedule read each word twice per beam, 64 cycles a beam
+       and twice the planned 8,192 cycles an occasion.
+     - At four lanes each word is read once and its samples are held for two
+       cycles with a fixed split of pairs and powers.
+     - ``workload`` at four lanes in trial synthesis, drain-rate goal at the
+       chosen ``LANES``
+   * - DR-9
+     - medium
+     - Sign-off adds ``power.macro_mw`` to each macro's Liberty power, so a
+       locked 3.0 and 1.5 mW counted macro power twice.
+     - ``macro_mw`` is set in the project's configuration so that each macro
+       counts at least its stated power, and a check fails below it.
+     - IR-drop run with the macro power check
+   * - DR-10
+     - medium
+     - Views written with the clock's driving cell counted about 25 ps into
+       every arc, and flat timing of abutted copies read hold 4 to 6 ps worse
+       than the block alone, against a 10 ps agreement.
+     - Views are written one corner at a time, from an SDC without
+       ``set_driving_cell`` on ``clk``. Port paths keep 6 ps of hold slack at
+       FF.
+     - model-agreement script on the four-instance harness
+   * - DR-11
+     - medium
+     - The farthest sinks are 440 um from the clock pin, estimated at 270 to
+       350 ps at SS with no margin, and port registers at both ends must stay
+       within 30 ps of the mean.
+     - Trunk of large buffers on M7 and M6, budget 20 + 150 + 150 ps, leaf
+       buffers of their own for port registers, and a trial tree on the first
+       floorplan.
+     - trial clock tree, then the clock tree report at SS, TT and FF
+   * - DR-12
+     - medium
+     - Three 84 um correlation macros did not fit flush along the long edges
+       of a 125 um egress band.
+     - They stand in a row along the north edge (west MY, middle R0, east R0),
+       a rule of the floorplan script.
+     - floorplan check script
+   * - DR-13
+     - medium
+     - A drain-rate goal of 1.05 let 4,300 cycles (3.89 us) pass at eight lanes
+       against the required 3.7 us.
+     - The first-to-last report span is bounded against 30,720/LANES cycles by
+       1.0125.
+     - ``workload`` figures in every CI run
+   * - SR-1
+     - high
+     - With no stated beat order, an occasion sent in bit-reversed subcarrier
+       order during the previous drain lost subbands 12 and 14 (eight lanes,
+       nominal rate) on every occasion after the first.
+     - Subbands must arrive in ascending order within an occasion. Beats in
+       another order are dropped and counted as overrun.
+     - ``overrun``
+   * - SR-2
+     - medium
+     - An incomplete subband with no valid R reported unknown SRAM data.
+     - Its report uses the stored R when the subband's flag is set, and
+       otherwise beam 0, hypothesis 0 and score 0.
+     - ``incomplete``, gate-level simulation from random memory contents
+   * - SR-3
+     - high
+     - No rule covered an occasion closing while the previous one drained, and
+       a dropped ``last`` could merge two occasions.
+     - ``last`` closes the fill even when dropped. One occasion may wait for
+       its drain, which starts after the running drain's last read. An
+       occasion that closes while another waits is discarded.
+     - ``pending``
+   * - SR-4
+     - medium
+     - The restart bit had no lifetime. One packet with restart kept averaging
+       off for good, and a second packet could lose a requested restart.
+     - Restart is a one-time command, ORed across pending packets, applied to
+       the next occasion that opens and then cleared.
+     - ``config``
+   * - SR-5
+     - high
+     - A drain could take the next occasion's settings when the next ``first``
+       closely followed ``last``.
+     - Each occasion's k, restart and number are fixed when it opens and travel
+       with it to its drain.
+     - ``config``
+
+Points left unchanged
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Reason
+   * - The cell ceiling stays at 100,000, twice the planned 50,000 placed
+       cells.
+     - Synthesis settings alone move the count by about half. The planned size
+       is held by setting ``LANES`` after the first synthesis instead.
+   * - Clock insertion and skew stay out of the locked limits.
+     - Sign-off's figures count only the registers of one level and not the
+       macros' clock pins. The project's own clock tree report measures them,
+       macros included, at every corner.

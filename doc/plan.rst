@@ -1,0 +1,535 @@
+Kumquat-BSEL design plan
+========================
+
+Kumquat-BSEL is the multi-panel beamspace selector of the uplink processor in a
+massive-MIMO radio unit. The block ``kumquat_bsel`` is hardened once in ASAP7 and
+placed four times, abutted west to east in the uplink strip between the
+fronthaul block and the weight solver. Each copy serves one polarization and one
+carrier half, with four panels of 4x4 antenna elements.
+
+Sounding beats arrive on a 528-bit chain bus that runs through all four copies.
+A copy keeps its own beats, forms 16 beams per panel, buffers one sounding
+occasion, builds a 4x4 panel covariance per beam and 16-subcarrier subband,
+averages it across occasions and reports the best beam and co-phasing hypothesis
+of every subband. The reports travel on a 65-bit result chain that also runs west
+to east. Both chains pass through every copy in two cycles, whatever the copy is
+doing.
+
+The block is flat, with one clock (``clk``) and two modes (``func`` and
+``shift``). Port behaviour, cycle by cycle, is specified in *Kumquat-BSEL
+interface*, and you should read that first. The figures below assume eight
+correlation lanes unless a table gives other choices.
+
+
+Data flow
+---------
+
+Chain repeater
+~~~~~~~~~~~~~~
+
+``chain_in`` and ``result_in`` are registered at the west edge and again at the
+east edge. The repeater registers carry no reset. They hold no state, and the
+copies to the east must not lose beats while this one resets. A beat whose
+``instance`` field equals ``inst_id`` is copied from the west register to the
+transform, or to the pending configuration if it is a packet. Keeping a beat
+never changes what goes east.
+
+Panel transform
+~~~~~~~~~~~~~~~
+
+A 4-point DFT along the rows and then along the columns turns a panel's sixteen
+elements into sixteen beams. Element x[r][c] (e = 4r + c) contributes to beam
+b = 4·kr + kc with the twiddle (−j)^(r·kr + c·kc), so the transform needs adders
+only. Element (0, 0) always has weight 1, so every beam lies between
+−16 · 32,768 and 16 · 32,768 − 1, and I and Q fit 20 bits exactly.
+
+Each beam value is rounded half up in 21 bits by adding (1 << shift) >> 1, which
+is zero at shift 0, then shifted right by ``shift`` and saturated to 8-bit two's
+complement. The extra bit is needed because rounding in 20 bits wraps a
+full-scale beam to the wrong sign (DR-3). The transform takes about four stages
+and accepts one beat a cycle.
+
+Beam buffer
+~~~~~~~~~~~
+
+Four ``fakeram7_256x256`` macros behind the wrapper ``sram_256x256`` hold one
+occasion, one macro per panel. A word is one subcarrier, sixteen beams of 8-bit I
+and Q, and a beat writes word ``subcarrier`` of its own panel's macro. A
+subcarrier is complete after four beats, one per panel.
+
+Occasions can follow in consecutive symbols, and their beats are spread over
+most of a symbol, so the next fill runs while the previous occasion drains. The
+drain frees the buffer subband by subband. A beat for a freed subband is written,
+and the drain holds for that cycle. A beat for a subband still to be drained is
+dropped and counted as overrun. Each subband counts its written beats, and a
+subband with fewer than 64 is reported as incomplete.
+
+Drain and correlation lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain reads all four macros at one address every cycle, 1,024 bits in all. A
+beam select narrows the read to the current beam's four panel samples (64 bits),
+which are captured in a register next to the macro pins. The drain runs subband
+by subband and, inside a subband, beam by beam over the sixteen subcarriers (two
+beams at a time at sixteen lanes).
+
+Each of the ``LANES`` lanes is one complex multiplier built from four 8x8 signed
+products. A beam needs eight lane operations per subcarrier: the six conjugate
+products x_p·conj(x_q) for p < q, and two operations of two powers each. At eight
+lanes a beam's subcarrier therefore takes one cycle and a beam's subband 16
+cycles. At four lanes each word is read once and its samples are held for two
+cycles, with pairs (0,1), (0,2), (0,3) and (1,2) in the first and the rest in
+the second (DR-8).
+
+Averaging
+~~~~~~~~~
+
+When a beam's sixteen subcarriers are summed, its sixteen sums S (four powers and
+six complex products, 21 bits each) are averaged into the stored value R as
+``R + ((S − R) >>> k)`` and saturated to 24 bits. R is held in three
+``fakeram_256x128`` macros behind the wrapper ``sram_256x128``. A word is one
+subband and beam at address 16·subband + beam, and its 384 bits are split 128
+bits to a macro. The read, update and write-back of one word overlap the
+accumulation of the next beam.
+
+The macros hold unknown data until they are written. Each subband therefore has a
+flag that says its R holds a value, cleared by reset and by a restart. While the
+flag is clear a complete subband stores R := S, and an incomplete subband leaves R
+and its flag as they are (DR-6).
+
+Codebook search
+~~~~~~~~~~~~~~~
+
+The search scores each beam against the 64 QPSK co-phasing hypotheses of
+*Kumquat-BSEL interface*, section Codebook search. A score is the sum of the four
+powers and twice six pair terms, each of which is plus or minus the real or
+imaginary part of an averaged product, so the search needs adders only. It scores
+LANES/2 hypotheses a cycle to keep pace with the lanes.
+
+The running best updates in one cycle with a 28-bit compare and select. Beams and
+hypotheses arrive in increasing order and a candidate replaces the best only when
+it is strictly greater, which sends ties to the lowest beam and then to the lowest
+hypothesis. The report of a subband is final after beam 15.
+
+Result merger
+~~~~~~~~~~~~~
+
+A report waits in a two-entry queue and is placed into the first slot whose
+incoming ``valid`` is low, on the east register. A report that finds the queue
+full is dropped and counted. At eight lanes a copy makes one report every 256
+cycles, so the queue only fills when the copies to the west keep the result
+chain busy.
+
+Reset and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered in two stages at the south edge, and the second stage is
+the only reset inside. It clears control state (valid bits, counters, fill and
+drain state, queue, flags and settings). Datapath registers and the SRAM contents
+are not cleared.
+
+A configuration packet is held as pending and is loaded only when a fill opens.
+Each occasion keeps its shift for its fill and carries its k, restart and
+occasion number to its drain in an occasion record of its own. Two records exist, one for the running
+drain and one for an occasion waiting for its drain, so a packet never changes an
+occasion that is already open.
+
+Pipelines
+~~~~~~~~~
+
+============================ ====================================== ==========================
+Unit                         Pipeline                               Throughput
+============================ ====================================== ==========================
+Chain repeater               west and east registers                one beat and one slot a
+                                                                    cycle
+Keep and transform           about four stages after the west       one beat a cycle
+                             register, then the buffer write
+Drain                        macro read, beam select, capture       1,024 bits a cycle
+Lanes and sums               multiply, then accumulate over 16      LANES complex products a
+                             subcarriers                            cycle
+Averaging                    read R, update, write back             one word per beam
+Search                       pair terms, scores, running best       LANES/2 hypotheses a cycle
+Merger                       two-entry queue, east register         one report per subband
+============================ ====================================== ==========================
+
+The cycle numbers that the ports show (repeater latency, write cycle, drain start,
+reset windows) are fixed in *Kumquat-BSEL interface* and are not repeated here.
+
+
+Sizing
+------
+
+``LANES`` in ``kumquat_pkg`` sets most of the area. It may be 4, 8 or 16 so that
+128 divides evenly, and eight is planned. Every figure of the drain follows from
+the eight lane operations per beam and subcarrier. One beam over a subband takes
+as long as one subcarrier over all sixteen beams.
+
+=================================== =============== ======== ======== ========
+Figure                              Cycles          4 lanes  8 lanes  16 lanes
+=================================== =============== ======== ======== ========
+one beam over one subcarrier        8/LANES         2        1        0.5
+one beam over a subband             128/LANES       32       16       8
+one subband, all beams              2,048/LANES     512      256      128
+full buffer                         32,768/LANES    8,192    4,096    2,048
+full buffer in time                                 7.41 us  3.70 us  1.85 us
+hypotheses scored a cycle           LANES/2         2        4        8
+=================================== =============== ======== ======== ========
+
+A sounding symbol lasts 35.7 us (39,481 cycles), so every choice drains well
+inside one symbol.
+
+At eight lanes about 40,000 cells are expected from synthesis. Placement,
+clock-tree and hold buffers bring that to about 50,000 placed cells, of which
+about 10,000 are flip-flops.
+
+=========================== ==============
+Unit                        Cells
+=========================== ==============
+Panel transform             12,000
+Correlation lanes           16,000
+Averaging                   5,000
+Codebook search             4,000
+Repeaters and control       3,000
+Total from synthesis        40,000
+=========================== ==============
+
+Cells are counted at the first synthesis, and ``LANES`` is then set to the choice
+that comes nearest 50,000 placed cells.
+
+
+Clock and port budgets
+----------------------
+
+The clock is nine times the 122.88 MHz fronthaul sample rate. The port budgets
+are taken as fractions of the period and count from the mean clock arrival at the
+registers, so insertion delay does not come out of them.
+
+=========================================== =========================== ===========
+Figure                                      Derivation                  Value
+=========================================== =========================== ===========
+clock frequency                             9 × 122.88 MHz              1,105.92 MHz
+period                                      1 / 1,105.92 MHz            904.2 ps
+register to register, setup                 904.2 − 27                  877.2 ps
+chain and result, outside delay             35 % of 904.2               316 ps
+chain and result, left inside               904.2 − 316 − 27            561.2 ps
+reset, straps, scan in func, outside delay  55 % of 904.2               497 ps
+reset, straps, scan in func, left inside    904.2 − 497 − 27            380.2 ps
+SRAM read to capture register               877.2 − 240                 637.2 ps
+every port in shift, left inside            50 % of 10 ns − 27          4,973 ps
+=========================================== =========================== ===========
+
+An input path's share includes the capturing register's setup time, and an
+output path's share includes the launching register's clock-to-output delay.
+
+The block alone is checked against 561.2 ps on each side, but two abutted copies
+close only if the output path of one and the input path of the next fit into
+877.2 ps together. Both ends are plain registers beside the pins, so you
+should expect each side to stay well inside the 316 ps that its neighbour
+assumes. The four-instance harness checks the sum in flat timing.
+
+Minimum input and output delays are 0 ps, so hold at every port is met inside the
+block. Port paths keep at least 6 ps of hold slack beyond the 8 ps uncertainty at
+FF, because flat timing of abutted copies reads hold 4 to 6 ps worse than the
+block alone (DR-10).
+
+
+Area and outline
+----------------
+
+The outline is 3.5 times as tall as it is wide, set by the uplink floorplan, and
+sized so that cells and macros fill 54 % of the core at the floorplan.
+
+=============================== =============================== ==============
+Item                            Derivation                      Value
+=============================== =============================== ==============
+beam buffer macros              4 × 33.25 um × 84 um            11,172 um²
+correlation macros              3 × 16.72 um × 84 um            4,213 um²
+all macros                                                      15,385 um²
+cells, planned                                                  7,200 um²
+cells and macros                                                22,585 um²
+core at 54 %                    22,585 / 0.54                   41,825 um²
+width                           √(41,825 / 3.5)                 109.3 um
+height                          3.5 × 109.3                     382.6 um
+planned core                    rounded up                      110 × 385 um
+utilization of the planned core 22,585 / 42,350                 53.3 %
+=============================== =============================== ==============
+
+Measured after synthesis: cell area pending. The integrator enters it here.
+
+The floorplan script sizes the core from the synthesized cell area by the same
+arithmetic. If the outline moves, the ingress and buffer bands below keep their
+coordinates and the egress band takes the rest of the height.
+
+
+Floorplan
+---------
+
+The core is cut into three bands from south to north, in the order of the data
+flow.
+
+======== ============ ==================================================================
+Band     y (um)       Contents
+======== ============ ==================================================================
+Ingress  0 to 75      chain pins on both long edges, west and east repeater registers,
+                      transform, configuration, reset registers, and the clock, reset,
+                      scan and strap pins on the south edge
+Buffer   80 to 255    the four beam buffer macros in two columns against the long edges,
+                      and a central channel with the write fan-out, read capture, beam
+                      select and lanes
+Egress   260 to 385   result pins on both long edges, the result repeater registers
+                      (y 262 to 298), the three correlation macros along the north edge,
+                      and averaging, search and merger in the channels between them
+======== ============ ==================================================================
+
+Each macro is placed by rule, as below. Coordinates are the lower-left corners of
+the placed macros.
+
+=================== ============ ======== =========== ======== ========
+Macro               Role         Band     Orientation x (um)   y (um)
+=================== ============ ======== =========== ======== ========
+fakeram7_256x256    panel 0      buffer   MY          0        80
+fakeram7_256x256    panel 1      buffer   MY          0        171
+fakeram7_256x256    panel 2      buffer   R0          76.75    80
+fakeram7_256x256    panel 3      buffer   R0          76.75    171
+fakeram_256x128     part 0       egress   MY          0        301
+fakeram_256x128     part 1       egress   R0          46.72    301
+fakeram_256x128     part 2       egress   R0          93.28    301
+=================== ============ ======== =========== ======== ========
+
+The macros' pins all lie on their west edge on M4. The chain crosses the block
+only in the ingress band, where no macro blocks M1 to M4, so its 528 bits reach
+the repeater registers and the transform on short wires.
+
+In the buffer band the macros are flush with the long edges, MY on the west side
+and R0 on the east side, so that every pin edge faces the central channel. The
+channel is 110 − 2 × 33.25 = 43.5 um wide and holds all of the 1,024-bit read
+path, which never leaves it.
+
+Three 84 um correlation macros cannot stand flush along the long edges of the
+125 um egress band, because two of them stacked need 168 um (DR-12). They stand
+in a row along the north edge instead. The west one is mirrored so that its pins
+face the middle one across a 30 um channel, which thus serves two pin edges, and
+the east channel (29.84 um) serves the east macro. The search gathers the three
+128-bit parts over the middle macro on M5 to M7, which the macros leave free
+because they obstruct M1 to M4 only.
+
+The floorplan script places every macro by these rules, and the floorplan check
+script holds the placed design to them in CI.
+
+
+Pins
+----
+
+Each long edge carries 528 chain pins and 65 result pins, 593 in all. The pins
+use the two horizontal layers M4 and M6, whose figures in the technology LEF and
+the platform's track grid are these.
+
+====== =========== ========== ============= ===================
+Layer  Pitch       Min width  Min spacing   Track y (um)
+====== =========== ========== ============= ===================
+M4     48 nm       24 nm      24 nm         0.012 + 0.048 n
+M6     64 nm       32 nm      32 nm         0.016 + 0.064 n
+====== =========== ========== ============= ===================
+
+Even bits are placed on M4 and odd bits on M6. On each layer the pins step by
+0.192 um, the smallest pitch that is a whole number of tracks on both layers
+(four M4 tracks, three M6 tracks). Each M6 pin takes the M6 track nearest the
+midpoint between its two M4 neighbours, so the two layers together give one pin
+every 0.096 um on average.
+
+=========== ========== ============ ================ ================
+Bus         Pins       Per layer    Span             y (um)
+=========== ========== ============ ================ ================
+chain       528        264          50.5 um          about 12 to 63
+result      65         33 and 32    6.1 um           about 277 to 283
+=========== ========== ============ ================ ================
+
+Pins can only lie where no macro touches the long edge, in the ingress band and
+in the 46 um between the buffer macros and the correlation macros (y 255 to 301).
+Bit i of an output is placed at the same y, on the same layer and with the same
+shape as bit i of the matching input, so that copies abut with no routing
+between them.
+
+``clk`` is placed at the middle of the south edge (x = 55 um). ``rst_n``,
+``inst_id``, ``scan_en``, ``scan_in`` and ``scan_out`` are placed on the south
+edge on either side of it, on M5.
+
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge. The farthest sinks, in the
+north corners, are 55 + 385 = 440 um away. A plain tree would reach them in an
+estimated 270 to 350 ps at SS, with no margin against the limit. A trunk of large buffers therefore runs north up the
+central channel on M7 and M6 with a non-default rule of double width and
+spacing, and taps at each band feed local trees.
+
+=============================== ========
+Part of the tree at SS          Budget
+=============================== ========
+root, pin to trunk              20 ps
+trunk                           150 ps
+local trees and clock gates     150 ps
+total                           320 ps
+limit on insertion              350 ps
+limit on skew                   80 ps
+=============================== ========
+
+The SRAMs' clock pins hang on the register tree. Left to itself the tree builder
+puts them on a separate tree that runs well ahead of the registers, and the hold
+repair on the read and write paths then costs many buffers. The registers on port
+paths get leaf buffers of their own, because sign-off holds them within 30 ps of
+the mean arrival.
+
+Insertion and skew, including the macros' clock pins, are measured at SS, TT and
+FF by the project's clock tree report, since sign-off's own figures count only
+registers (DR-11). A trial tree on the first floorplan settles this budget before
+RTL freeze.
+
+
+Power grid
+----------
+
+Signal and grid layers are M1 to M7. The chip's M8 and M9 land on the block's M7
+straps, which are its supply pins.
+
+====== ================================================================
+Layer  Use
+====== ================================================================
+M1, M2 rails along the cell rows
+M5     vertical straps, which also cross each macro's M4 supply pins
+M6     horizontal straps, kept out of the pin zones and clear of the
+       west and east edges to avoid an abutted neighbour's pins
+M7     vertical straps, the block's supply pins
+====== ================================================================
+
+Static IR drop must stay within 3 % per rail, 21 mV of the 0.7 V typical supply.
+The IR-drop run feeds the grid at the points where the chip's M8 crosses the M7
+straps. The M8 pitch is the chip's, and the sign-off configuration states the
+one assumed until the chip integrator confirms it.
+
+The block's drop and the chip's drop add. The block takes the whole 3 % as its
+own bound, from its M7 pins to every cell and macro supply pin. The chip's M8, M9
+and bump drop must be budgeted by the chip integrator on top of it.
+
+Sign-off counts each macro's Liberty power at the workload plus the
+``power.macro_mw`` setting of the project's configuration. That setting is chosen
+so that each 256x256 macro counts at least 3.0 mW and each 256x128 macro at least
+1.5 mW, and the macro power check reads sign-off's instance power and fails when a
+macro is below its figure (DR-9). The macros alone thus draw at least 16.5 mW,
+about 24 mA at 0.7 V.
+
+
+Timing plan
+-----------
+
+Every path in ``func`` runs from one register to the next inside one clock, with
+no timing exception.
+
+================ ============================= =========== ==================================
+Check            Corner                        Uncertainty Derates
+================ ============================= =========== ==================================
+setup            SS (0.63 V, 100 C)            27 ps       5 % early and late on cells and
+                                                           nets, 10 % on the SRAMs
+hold             SS and FF                     8 ps        as for setup
+================ ============================= =========== ==================================
+
+The SRAMs have a typical view only, so their cells carry the 10 % derate. The
+read path then starts from 240 ps clock-to-output instead of 218 ps, and its data
+is captured beside the macro pins after the beam select.
+
+SLVT cells may be at most 32 % of all cells, and LVT is unrestricted. Flip-flops
+and clock buffers are LVT.
+
+In ``shift`` the clock is 10 ns (100 MHz) and every port has half the period
+outside the block. ``scan_en`` is held by case analysis, low in ``func`` and high
+in ``shift``.
+
+
+Scan
+----
+
+About 10,000 flip-flops are scanned in 16 chains, about 625 to a chain, so one
+load takes 625 shift cycles (6.25 us). The kit's scan flip-flop has only an
+inverted output, so every flop in a chain inverts and a chain inverts as often as
+it is long. The hand-off states each chain's order and inversion. Chains are
+stitched by location after the first global placement, and none ends on the
+first reset stage. A shift simulation through every chain checks the stitching.
+
+
+Verification figures
+--------------------
+
+The workload run of the testbench sends occasions in consecutive symbols at the
+fronthaul rate, one beat every nine cycles with the four copies' beats
+interleaved. It prints three figures for one occasion of one copy.
+
+======================= ========================================== =================
+Figure                  Meaning                                    Bound
+======================= ========================================== =================
+``drain_cycles``        from the occasion's ``last`` beat to its   39,481 cycles,
+                        sixteenth report on ``result_out``         one 35.7 us symbol
+``report_span_cycles``  from its first report to its sixteenth     see below
+``lanes``               ``LANES``
+======================= ========================================== =================
+
+The drain rate is bounded as ``report_span_cycles · lanes / 30,720 ≤ 1.0125``. At
+the nominal rate the span is 15 subbands of 2,048/LANES cycles, or 30,720/LANES,
+which gives 1.0. The bound 1.0125 lets a full drain at eight lanes take up to
+4,147 cycles (3.750 us), which is still the required 3.7 us to its last digit
+(DR-13).
+
+Note that the margin at eight lanes is small. The bound allows a span of 3,888
+cycles, 48 more than nominal. In the workload the next occasion starts about 2,600
+cycles after ``last``, and each of its beats then costs the drain one cycle, one
+every 36 cycles, which uses about 42 of those 48.
+
+
+Sign-off and hand-off
+---------------------
+
+There is one sign-off level, ``kumquat_bsel``, signed off flat. The four-instance
+harness is no sign-off level. It is built from the hand-off views alone to check
+abutment and to time the models against flat timing, and the model-agreement
+script requires them to match within 10 ps on every interface path.
+
+=========================== ===========================================================
+View                        Contents
+=========================== ===========================================================
+LEF abstract                outline, pins, obstructions and M7 supply pins
+Liberty at SS, TT and FF    from the routed and extracted database, with port clock
+                            latencies
+GDS                         the block's layout
+netlist                     the final netlist
+SPEF                        extracted parasitics
+SDC                         ``func`` and ``shift``
+pin order                   every pin with its edge, layer and offset
+scan chains                 each chain's order and inversion
+=========================== ===========================================================
+
+Each corner's Liberty view is written with only that corner loaded, from an SDC
+without ``set_driving_cell`` on ``clk``. The timer otherwise counts the clock
+driver into every arc, about 25 ps on ASAP7, and a view written with several
+corners loaded takes the slow clock-to-output.
+
+
+Measured
+--------
+
+The integrator fills these lines as results arrive.
+
+=================================== ==============
+Figure                              Value
+=================================== ==============
+synthesized cells                   pending
+``LANES`` from trial synthesis      pending
+placed WNS at SS                    pending
+=================================== ==============
+
+
+RTL freeze
+----------
+
+RTL freeze is not declared yet. At freeze the core outline joins the locked
+limits and coverage joins CI, and the trial clock tree must have settled its
+budget first.
