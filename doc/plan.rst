@@ -236,8 +236,9 @@ block alone (DR-10).
 Area and outline
 ----------------
 
-The outline is 3.5 times as tall as it is wide, set by the uplink floorplan, and
-sized so that cells and macros fill 54 % of the core at the floorplan.
+The die is 3.5 times as tall as it is wide, set by the uplink floorplan. The core
+lies inside it with a margin of a few micrometres, which the figures below leave
+out, and is sized so that cells and macros fill 54 % of it at the floorplan.
 
 =============================== =============================== ==============
 Item                            Derivation                      Value
@@ -256,8 +257,9 @@ utilization of the planned core 22,585 / 42,350                 53.3 %
 
 Measured after synthesis: cell area pending. The integrator enters it here.
 
-The floorplan script sizes the core from the synthesized cell area by the same
-arithmetic. If the outline moves, the ingress and buffer bands below keep their
+The floorplan script sizes the die from the synthesized cell area by the same
+arithmetic, trying widths on the site grid for the core that comes nearest
+54 %. If the outline moves, the ingress and buffer bands below keep their
 coordinates and the egress band takes the rest of the height.
 
 
@@ -282,21 +284,21 @@ Egress   260 to 385   result pins on both long edges, the result repeater regist
 ======== ============ ==================================================================
 
 Each macro is placed by rule, as below. Coordinates are the lower-left corners of
-the placed macros.
+the placed macros, measured from the lower-left corner of the core.
 
 =================== ============ ======== =========== ======== ========
 Macro               Role         Band     Orientation x (um)   y (um)
 =================== ============ ======== =========== ======== ========
 fakeram7_256x256    panel 0      buffer   MY          0        80
-fakeram7_256x256    panel 1      buffer   MY          0        171
-fakeram7_256x256    panel 2      buffer   R0          76.75    80
+fakeram7_256x256    panel 1      buffer   R0          76.75    80
+fakeram7_256x256    panel 2      buffer   MY          0        171
 fakeram7_256x256    panel 3      buffer   R0          76.75    171
 fakeram_256x128     part 0       egress   MY          0        301
 fakeram_256x128     part 1       egress   R0          46.72    301
 fakeram_256x128     part 2       egress   R0          93.28    301
 =================== ============ ======== =========== ======== ========
 
-The macros' pins all lie on their west edge on M4. The chain crosses the block
+Unmirrored, each macro has all its signal pins on its west edge, on M4. The chain crosses the block
 only in the ingress band, where no macro blocks M1 to M4, so its 528 bits reach
 the repeater registers and the transform on short wires.
 
@@ -331,21 +333,21 @@ M4     48 nm       24 nm      24 nm         0.012 + 0.048 n
 M6     64 nm       32 nm      32 nm         0.016 + 0.064 n
 ====== =========== ========== ============= ===================
 
-Even bits are placed on M4 and odd bits on M6. On each layer the pins step by
-0.192 um, the smallest pitch that is a whole number of tracks on both layers
-(four M4 tracks, three M6 tracks). Each M6 pin takes the M6 track nearest the
-midpoint between its two M4 neighbours, so the two layers together give one pin
-every 0.096 um on average.
+Pins can only lie where no macro touches the long edge. That leaves the ingress
+band for the chain and the 46 um between the buffer macros and the correlation
+macros (y 255 to 301) for the result chain.
 
-=========== ========== ============ ================ ================
-Bus         Pins       Per layer    Span             y (um)
-=========== ========== ============ ================ ================
-chain       528        264          50.5 um          about 12 to 63
-result      65         33 and 32    6.1 um           about 277 to 283
-=========== ========== ============ ================ ================
+Even bits are placed on M4 and odd bits on M6. Each bus is spread evenly over its
+part of the edge, and each pin takes the first free track of its layer at or
+above its share. M6 pins step over the M6 supply straps.
 
-Pins can only lie where no macro touches the long edge, in the ingress band and
-in the 46 um between the buffer macros and the correlation macros (y 255 to 301).
+=========== ====== ============ ============= ============= ======================
+Bus         Pins   y (um)       Overall pitch Per layer     Per layer in tracks
+=========== ====== ============ ============= ============= ======================
+chain       528    1 to 74      0.138 um      0.277 um      5.8 on M4, 4.3 on M6
+result      65     258 to 298   0.615 um      1.23 um       26 on M4, 19 on M6
+=========== ====== ============ ============= ============= ======================
+
 Bit i of an output is placed at the same y, on the same layer and with the same
 shape as bit i of the matching input, so that copies abut with no routing
 between them.
@@ -360,9 +362,10 @@ Clock tree
 
 The clock enters at the middle of the south edge. The farthest sinks, in the
 north corners, are 55 + 385 = 440 um away. A plain tree would reach them in an
-estimated 270 to 350 ps at SS, with no margin against the limit. A trunk of large buffers therefore runs north up the
-central channel on M7 and M6 with a non-default rule of double width and
-spacing, and taps at each band feed local trees.
+estimated 270 to 350 ps at SS, with no margin against the limit. A trunk of large
+buffers therefore runs north up the central channel on M7 and M6 with a
+non-default rule of double width and spacing, and taps at each band feed local
+trees.
 
 =============================== ========
 Part of the tree at SS          Budget
@@ -398,8 +401,7 @@ Layer  Use
 ====== ================================================================
 M1, M2 rails along the cell rows
 M5     vertical straps, which also cross each macro's M4 supply pins
-M6     horizontal straps, kept out of the pin zones and clear of the
-       west and east edges to avoid an abutted neighbour's pins
+M6     horizontal straps, with the M6 pins placed between them
 M7     vertical straps, the block's supply pins
 ====== ================================================================
 
@@ -437,6 +439,11 @@ hold             SS and FF                     8 ps        as for setup
 The SRAMs have a typical view only, so their cells carry the 10 % derate. The
 read path then starts from 240 ps clock-to-output instead of 218 ps, and its data
 is captured beside the macro pins after the beam select.
+
+The SRAM inputs need 50 ps of hold at every corner, 55 ps with the derate. The
+seven macros have 1,478 inputs between them (266 on each 256x256 macro, 138 on
+each 256x128 macro), so hold buffering at their pins can reach several thousand
+cells. You must keep room for it in the channels beside the pins.
 
 SLVT cells may be at most 32 % of all cells, and LVT is unrestricted. Flip-flops
 and clock buffers are LVT.
