@@ -6,8 +6,9 @@ for the testbench and the reference model, and everything a chip integrator or a
 neighbouring block needs to know about the traffic on the two chains.
 
 Cycles are counted at the ports. A value presented on an input in cycle *n* is
-sampled by the rising edge that ends cycle *n*. All figures below assume the
-planned eight correlation lanes (``LANES`` = 8).
+sampled by the rising edge that ends cycle *n*. The read order and the
+figures below hold for eight correlation lanes (``LANES`` = 8), the only value
+that the design is built with.
 
 Ports
 -----
@@ -67,10 +68,11 @@ Bits   Field   Default Meaning
 7      restart 0       discard the averages at the next occasion
 ====== ======= ======= =======================================================
 
-A kept packet is held as pending. When a fill opens, a pending packet's shift and
+A kept packet is held as pending. A packet presented in cycle *n* applies to a
+fill that a beat presented in cycle *n* + 1 or later opens. When a fill opens, a pending packet's shift and
 k become the settings of the new occasion and the pending packet is cleared. An
-occasion that opens with nothing pending keeps the previous occasion's shift and
-k. When a second packet arrives before a fill opens, its shift and k replace the
+occasion that opens with nothing pending keeps the shift and k of the occasion
+opened before it, discarded or not. When a second packet arrives before a fill opens, its shift and k replace the
 first packet's, and the restart bits of the two are ORed, so that a requested
 restart is never lost. Restart is a one-time command: it applies to the next
 occasion that opens and is then cleared.
@@ -145,16 +147,32 @@ A subband is complete when 64 of its beats were written during the occasion. The
 copy counts written beats and does not check for repeats, so each beat must be
 sent once.
 
+Panel transform
+---------------
+
+A written beat is transformed before it enters the buffer. With x[r][c] the
+element at row *r* and column *c*, beam *b* = 4·kr + kc is the forward 2D DFT
+
+  X[kr][kc] = Σ\ :sub:`r` Σ\ :sub:`c` x[r][c] · (−j)^(r·kr + c·kc)
+
+so that a twiddle of −j maps (I, Q) to (Q, −I). Each part of X is a 20-bit two's
+complement value. It is extended to 21 bits, (1 << shift) >> 1 is added (nothing
+at shift 0), the sum is shifted right arithmetically by shift, and the result is
+saturated to −128 to 127. Beam *b* occupies bits 16b+15:16b of the buffer word,
+with I in the upper byte. The shift is the one of the occasion that the beat
+belongs to.
+
 The drain
 ---------
 
 When an occasion closes it waits for its drain. The drain starts in cycle
-*c* + 8, where *c* is the cycle in which the ``last`` beat was presented, or, if
-the previous occasion's drain is still running then, in the cycle after that
-drain's last read. An occasion that closes while another occasion is
+*c* + 8, where *c* is the cycle in which the ``last`` beat was presented. If the
+previous occasion's drain is still running in cycle *c* + 8, the drain starts in
+the cycle after that drain's last read instead. An occasion that closes while another occasion is
 already waiting for its drain is discarded: it has no drain and makes no reports,
 and the gap in occasion numbers shows the loss. Its beats were all dropped as
-overrun anyway.
+overrun anyway. A restart that the discarded occasion took is not lost: it is
+passed on to the next occasion that opens.
 
 From its start a drain issues 4,096 reads, one a cycle, for read index *r* from
 0 to 4,095:
@@ -275,7 +293,8 @@ a packet during a fill              held as pending, used by the next
 a packet during a drain             no effect on the drain
 two packets before a fill opens     the later shift and k, the ORed restart
 ``last`` and the next ``first`` in  the new occasion's beats are dropped as
-consecutive cycles                  overrun until its subbands are drained
+consecutive cycles                  overrun until the previous occasion's
+                                    drain has freed their subbands
 an occasion closing while another   the closing occasion is discarded
 waits for its drain
 a report arriving at a full queue   the report is dropped, and the next
@@ -288,5 +307,6 @@ Scan
 
 In functional mode ``scan_en`` is low. With ``scan_en`` high, every flip-flop
 shifts from ``scan_in[i]`` to ``scan_out[i]`` along sixteen chains. The chains are
-stitched during layout, and each inverts an odd or even number of times,
-which the hand-off views state.
+stitched during layout. The scan flip-flops have an inverting output, so a
+chain may invert, and the scan definition written with the netlist gives each
+chain's order and inversion.
