@@ -1,0 +1,131 @@
+# Kumquat-BSEL build
+
+PROJECT_ROOT := $(abspath .)
+DESIGN_NAME := kumquat_bsel
+THREADS := 8
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+# Sources and cells
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_NAMES := fakeram7_256x256 fakeram_256x128
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Build folders
+SYNTH_DIR := $(PROJECT_ROOT)/build/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOW_DIR := $(PROJECT_ROOT)/build/flow
+RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
+REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base
+FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
+PLACED_DEF := $(RESULTS)/3_place.def
+START_DEF := $(RESULTS)/2_1_floorplan_start.def
+
+.PHONY: all synth floorplan place placed-def early picture check-floorplan check-floorplan-cases \
+        check-placed check-placed-cases ci-flow clean-flow FORCE
+all: place
+
+# Write a stamp that holds the hash of its inputs, touched only when that hash changes
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+SYNTH_SETTINGS = $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SETUP_UNCERTAINTY) $(MACRO_NAMES)
+SYNTH_ENV = DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+    MACRO_NAMES="$(MACRO_NAMES)" TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    DONT_USE_CELLS="$(DONT_USE)" RTL_FILE_LIST=$(RTL_LIST) SDC_FILE=constraints/func.sdc \
+    SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY) SDC_SCAN_ENABLE_FREE=1
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@test -f $(RTL_LIST) || { echo "$(RTL_LIST) is missing"; exit 1; }
+	$(call hash_stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(SYNTH_SETTINGS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "Synthesis of $(DESIGN_NAME) on $(THREADS) threads"
+	$(SYNTH_ENV) $(synthesize) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@awk '$$1 ~ /_ASAP7_75t_/ { cells++; if ($$1 ~ /_SL$$/) slvt++; else if ($$1 ~ /_L$$/) lvt++; else other++; \
+	      if ($$1 ~ /^(DFF|SDF)/) flops++ } $$1 ~ /^fakeram/ { macros++ } \
+	      END { printf "cells %d\nflops %d\nlvt %d\nslvt %d\nother_vt %d\nslvt_pct %.1f\nmacros %d\n", \
+	            cells, flops, lvt, slvt, other, 100 * slvt / cells, macros }' $@ | tee $(SYNTH_DIR)/cell_counts.txt
+
+synth: $(NETLIST)
+
+# Slow corner libraries, LVT ahead of SLVT, RVT buffers for the port drivers, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
+
+# Layout flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
+    NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_R" $(FLOW_TOOL_VARS)
+FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
+    flow/tapcell.tcl flow/pdn.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl) tools/tools.mk
+PLACE_INPUTS = flow/post_global_place.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
+	$(call hash_stamp,$(FLOORPLAN_INPUTS),$(DONT_USE) $(THREADS))
+
+$(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	@echo "Core size from the synthesized area"
+	@mkdir -p $(RESULTS)
+	NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) FLOORPLAN_MK=$(FLOW_DIR)/floorplan.mk \
+	    TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    SC_LEF="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	    ADDITIONAL_LEFS="$(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)" \
+	    CORE_TARGET_UTILIZATION=0.54 DIE_ASPECT_RATIO=3.5 CORE_SIDE_SPACE=1.08 CORE_END_SPACE=1.08 CORE_LEAST_HEIGHT=345 \
+	    $(router) flow/core_size.tcl 2>&1 | tee $(FLOW_DIR)/core_size.log
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(FLOW_DIR)/place.sha256: FORCE
+	$(call hash_stamp,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/place.sha256
+	$(ORFS) do-place
+
+place: $(RESULTS)/3_place.odb
+
+placed-def: $(RESULTS)/3_place.odb
+	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	@echo "Placed DEF: $(PLACED_DEF)"
+
+early: placed-def
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+
+# Picture of the placed block, drawn by OpenROAD from the DEF
+PICTURE := $(FLOW_DIR)/$(DESIGN_NAME)_placed.png
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+$(PICTURE): $(RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
+	    PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
+
+picture: $(PICTURE)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# Placed design checks on the flow's constraints and on each mode's own
+check-placed: $(RESULTS)/3_place.odb
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc SDC_SCAN_ENABLE_FREE=1 \
+	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_flow.log
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc \
+	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_func.log
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/shift.sdc \
+	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_shift.log
+
+FORCE:

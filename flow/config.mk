@@ -1,0 +1,76 @@
+# Layout flow settings for kumquat_bsel
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export DESIGN_NAME = kumquat_bsel
+export DESIGN_NICKNAME = kumquat_bsel
+export PLATFORM = asap7
+
+# Libraries
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_SCAN_ENABLE_FREE = 1
+
+# Floorplan
+include $(PROJECT_ROOT)/build/flow/floorplan.mk
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
+export FLOOR_CHAIN_PIN_LOW = 1.0
+export FLOOR_CHAIN_PIN_HIGH = 74.0
+export FLOOR_RESULT_PIN_GAP = 3.0
+export FLOOR_SOUTH_PIN_PITCH = 1.08
+export FLOOR_CLOCK_PIN_GAP = 4.32
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export FLOOR_BUFFER_BOTTOM = 80.0
+export FLOOR_BUFFER_TOP = 255.0
+export FLOOR_EGRESS_MACRO_HEIGHT = 84.0
+export FLOOR_EGRESS_CHANNEL = 30.0
+export FLOOR_MACRO_HALO_X = 2.0
+
+# Reach halfway across the gap between stacked buffers, so that no row or tap is left under its blockage
+export FLOOR_MACRO_HALO_Y = 3.5
+export MACRO_PLACE_HALO = $(FLOOR_MACRO_HALO_X) $(FLOOR_MACRO_HALO_Y)
+export MACRO_ROWS_HALO_X = $(FLOOR_MACRO_HALO_X)
+export MACRO_ROWS_HALO_Y = $(FLOOR_MACRO_HALO_Y)
+
+# Taps
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export TAP_DISTANCE = 20
+
+# Power grid
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 2.0
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 2.0
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_SPACING = 0.544
+export PDN_M7_PITCH = 10.8
+export PDN_M7_OFFSET = 4.0
+export PDN_MACRO_M5_PITCH = 2.16
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+
+# Clock tree
+-include $(PROJECT_ROOT)/flow/cts.mk
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
