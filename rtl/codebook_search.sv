@@ -28,9 +28,10 @@ module codebook_search (
   logic [3:0]           group;
   logic [3:0]           held_beam;
 
-  logic [1:0]           digit_2;
-  logic [1:0]           digit_3;
-  logic [1:0]           rotation [9];
+  logic [3:0]           next_group;
+  logic [1:0]           next_rotation [5];
+  logic                 choose_imaginary [5];
+  logic                 invert [5];
   logic [26:0]          term [9];
   logic [1:0]           carries [3];
   logic [25:0]          power_sum;
@@ -54,30 +55,46 @@ module codebook_search (
   logic signed [27:0]   candidate_score;
   logic [1:0]           candidate_digit;
 
-  // Pick Re or Im by the rotation and invert for -Re and -Im
+  // Pick Re or Im and invert for -Re and -Im
   function automatic logic [26:0] rotated(
-    input logic [1:0]  turn,
+    input logic        imaginary_selected,
+    input logic        negative,
     input logic [23:0] real_part,
     input logic [23:0] imaginary_part
   );
     logic [23:0] chosen;
-    logic [26:0] extended;
-    chosen = turn[0] ? imaginary_part : real_part;
-    extended = {{3{chosen[23]}}, chosen};
-    return (turn[0] ^ turn[1]) ? ~extended : extended;
+    logic [26:0] widened;
+    chosen = imaginary_selected ? imaginary_part : real_part;
+    widened = {{3{chosen[23]}}, chosen};
+    return negative ? ~widened : widened;
+  endfunction
+
+  function automatic logic [26:0] extended(input logic [23:0] value);
+    return {{3{value[23]}}, value};
   endfunction
 
   // Step sixteen groups of four hypotheses
+  always_comb begin
+    if (load) begin
+      next_group = '0;
+    end else if (running) begin
+      next_group = group + 4'd1;
+    end else begin
+      next_group = group;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
       group <= '0;
-    end else if (load) begin
-      running <= 1'b1;
-      group <= '0;
-    end else if (running) begin
-      group <= group + 4'd1;
-      running <= group != 4'd15;
+    end else begin
+      group <= next_group;
+      if (load) begin
+        running <= 1'b1;
+      end else if (group == 4'd15) begin
+        running <= 1'b0;
+      end
     end
   end
 
@@ -87,38 +104,39 @@ module codebook_search (
     end
   end
 
-  // Rotate the pair terms for this group
-  // A group shares d2 and d3, and d1 + 2 negates the panel-1 terms, so two sums cover four hypotheses.
-  assign digit_2 = group[1:0];
-  assign digit_3 = group[3:2];
-
+  // Decode the rotations a cycle ahead
+  // The five distinct rotations are -d2, -d3, d2 - d3, 1 - d2 and 1 - d3. Registering their
+  // decoded selects keeps the group counter off the adder path.
   always_comb begin
-    rotation[0] = 2'd0 - digit_2;
-    rotation[1] = 2'd0 - digit_3;
-    rotation[2] = digit_2 - digit_3;
-    rotation[3] = 2'd0;
-    rotation[4] = 2'd0 - digit_2;
-    rotation[5] = 2'd0 - digit_3;
-    rotation[6] = 2'd3;
-    rotation[7] = 2'd1 - digit_2;
-    rotation[8] = 2'd1 - digit_3;
+    next_rotation[0] = 2'd0 - next_group[1:0];
+    next_rotation[1] = 2'd0 - next_group[3:2];
+    next_rotation[2] = next_group[1:0] - next_group[3:2];
+    next_rotation[3] = 2'd1 - next_group[1:0];
+    next_rotation[4] = 2'd1 - next_group[3:2];
   end
 
-  always_comb begin
-    term[0] = rotated(rotation[0], values[REAL + PAIR_02], values[IMAGINARY + PAIR_02]);
-    term[1] = rotated(rotation[1], values[REAL + PAIR_03], values[IMAGINARY + PAIR_03]);
-    term[2] = rotated(rotation[2], values[REAL + PAIR_23], values[IMAGINARY + PAIR_23]);
-    term[3] = rotated(rotation[3], values[REAL + PAIR_01], values[IMAGINARY + PAIR_01]);
-    term[4] = rotated(rotation[4], values[REAL + PAIR_12], values[IMAGINARY + PAIR_12]);
-    term[5] = rotated(rotation[5], values[REAL + PAIR_13], values[IMAGINARY + PAIR_13]);
-    term[6] = rotated(rotation[6], values[REAL + PAIR_01], values[IMAGINARY + PAIR_01]);
-    term[7] = rotated(rotation[7], values[REAL + PAIR_12], values[IMAGINARY + PAIR_12]);
-    term[8] = rotated(rotation[8], values[REAL + PAIR_13], values[IMAGINARY + PAIR_13]);
-    for (int s = 0; s < 3; s++) begin
-      carries[s] = 2'(rotation[3 * s][0] ^ rotation[3 * s][1])
-                 + 2'(rotation[3 * s + 1][0] ^ rotation[3 * s + 1][1])
-                 + 2'(rotation[3 * s + 2][0] ^ rotation[3 * s + 2][1]);
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 5; r++) begin
+      choose_imaginary[r] <= next_rotation[r][0];
+      invert[r] <= next_rotation[r][0] ^ next_rotation[r][1];
     end
+  end
+
+  // Rotate the pair terms for this group
+  // A group shares d2 and d3, and d1 + 2 negates the panel-1 terms, so two sums cover four hypotheses.
+  always_comb begin
+    term[0] = rotated(choose_imaginary[0], invert[0], values[REAL + PAIR_02], values[IMAGINARY + PAIR_02]);
+    term[1] = rotated(choose_imaginary[1], invert[1], values[REAL + PAIR_03], values[IMAGINARY + PAIR_03]);
+    term[2] = rotated(choose_imaginary[2], invert[2], values[REAL + PAIR_23], values[IMAGINARY + PAIR_23]);
+    term[3] = extended(values[REAL + PAIR_01]);
+    term[4] = rotated(choose_imaginary[0], invert[0], values[REAL + PAIR_12], values[IMAGINARY + PAIR_12]);
+    term[5] = rotated(choose_imaginary[1], invert[1], values[REAL + PAIR_13], values[IMAGINARY + PAIR_13]);
+    term[6] = extended(values[IMAGINARY + PAIR_01]);
+    term[7] = rotated(choose_imaginary[3], invert[3], values[REAL + PAIR_12], values[IMAGINARY + PAIR_12]);
+    term[8] = rotated(choose_imaginary[4], invert[4], values[REAL + PAIR_13], values[IMAGINARY + PAIR_13]);
+    carries[0] = 2'(invert[0]) + 2'(invert[1]) + 2'(invert[2]);
+    carries[1] = 2'(invert[0]) + 2'(invert[1]);
+    carries[2] = 2'(invert[3]) + 2'(invert[4]);
   end
 
   assign power_sum = 26'($signed(values[POWER]))

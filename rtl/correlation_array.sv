@@ -60,6 +60,7 @@ module correlation_array (
 
   logic signed [20:0]    accumulator [VALUES];
   logic signed [20:0]    next_sum [VALUES];
+  logic                  sum_clock;
   logic [15:0][20:0]     beam_sum;
   logic                  sum_valid;
 
@@ -200,14 +201,24 @@ module correlation_array (
   end
 
   always_ff @(posedge clk) begin
-    if (lane_valid[1]) begin
+    if (lane_valid[1] && !lane_last[1]) begin
       for (int v = 0; v < VALUES; v++) begin
-        if (lane_last[1]) begin
-          beam_sum[v] <= next_sum[v];
-        end else begin
-          accumulator[v] <= next_sum[v];
-        end
+        accumulator[v] <= next_sum[v];
       end
+    end
+  end
+
+  // Gate the sum bank, which loads once a beam
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (lane_valid[1] && lane_last[1]),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    for (int v = 0; v < VALUES; v++) begin
+      beam_sum[v] <= next_sum[v];
     end
   end
 
@@ -223,6 +234,7 @@ module correlation_array (
   correlation_average u_average (
     .clk          (clk),
     .reset        (reset),
+    .test_enable  (test_enable),
     .sum_valid    (sum_valid),
     .sum          (beam_sum),
     .address      ({beam_subband, beam_index}),

@@ -3,6 +3,7 @@
 module correlation_average (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_enable,
   input  logic                 sum_valid,
   input  logic [15:0][20:0]    sum,
   input  logic [7:0]           address,
@@ -26,6 +27,8 @@ module correlation_average (
   logic                 write_enable;
   logic [383:0]         read_word;
   logic [383:0]         write_word;
+  logic                 capture_clock;
+  logic                 select_clock;
   logic [15:0][23:0]    stored;
   logic [15:0][24:0]    difference;
   logic [15:0][23:0]    adjusted;
@@ -87,11 +90,16 @@ module correlation_average (
   end
 
   // Capture the stored word
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clock)
+  );
+
   // The macro output is unknown after an idle cycle, so a clear flag selects zeros instead.
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      stored <= use_stored ? read_word : '0;
-    end
+  always_ff @(posedge capture_clock) begin
+    stored <= use_stored ? read_word : '0;
   end
 
   // Subtract the stored value
@@ -110,16 +118,21 @@ module correlation_average (
   end
 
   // Select the value to store and search
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      for (int v = 0; v < 16; v++) begin
-        if (!complete) begin
-          average[v] <= stored[v];
-        end else if (use_stored) begin
-          average[v] <= adjusted[v];
-        end else begin
-          average[v] <= 24'($signed(sum[v]));
-        end
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (test_enable),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    for (int v = 0; v < 16; v++) begin
+      if (!complete) begin
+        average[v] <= stored[v];
+      end else if (use_stored) begin
+        average[v] <= adjusted[v];
+      end else begin
+        average[v] <= 24'($signed(sum[v]));
       end
     end
   end
