@@ -27,8 +27,8 @@ echo "building in $build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --unroll-count 4 --x-assign unique --x-initial unique \
   --top-module correlation_array_tb -Mdir "$build/obj" \
-  "$source_root/rtl/kumquat_pkg.sv" "$source_root/rtl/sram_256x128.sv" \
-  "$root/tb/models/fakeram_256x128.sv" \
+  "$source_root/rtl/kumquat_pkg.sv" "$source_root/rtl/sram_256x128.sv" "$source_root/rtl/clock_gate.sv" \
+  "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/ICGx2_ASAP7_75t_L.sv" \
   "$source_root/rtl/correlation_lane.sv" "$source_root/rtl/correlation_average.sv" \
   "$source_root/rtl/codebook_search.sv" "$source_root/rtl/correlation_array.sv" \
   "$root/tests/unit/correlation_array_tb.sv" > "$build/build.log" 2>&1 || {
