@@ -65,6 +65,7 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
     $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
 
 # Layout flow
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_R" $(FLOW_TOOL_VARS)
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
@@ -81,7 +82,7 @@ $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	    TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    SC_LEF="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 	    ADDITIONAL_LEFS="$(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)" \
-	    CORE_TARGET_UTILIZATION=0.54 DIE_ASPECT_RATIO=3.5 CORE_SIDE_SPACE=1.08 CORE_END_SPACE=1.08 CORE_LEAST_HEIGHT=345 \
+	    $(foreach name,CORE_TARGET_UTILIZATION DIE_ASPECT_RATIO CORE_SIDE_SPACE CORE_END_SPACE CORE_LEAST_HEIGHT,$(name)=$(call flow_setting,$(name))) \
 	    $(router) flow/core_size.tcl 2>&1 | tee $(FLOW_DIR)/core_size.log
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
@@ -127,5 +128,40 @@ check-placed: $(RESULTS)/3_place.odb
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_func.log
 	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/shift.sdc \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_shift.log
+
+# Placed design checks on deliberate faults, each of which must fail
+check-placed-cases: $(RESULTS)/3_place.odb
+	@status=0; \
+	for case in tests/cases/placed/*; do \
+	    sdc=constraints/func.sdc; edit=; \
+	    case $$case in *.sdc) sdc=$$case ;; *.tcl) edit=$$case ;; esac; \
+	    echo "Case $$case"; \
+	    if CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
+	        $(router) flow/check_placed.tcl > $(FLOW_DIR)/case_$$(basename $$case).log 2>&1; then \
+	        echo "  passed, which it must not"; status=1; \
+	    else grep '^FAIL' $(FLOW_DIR)/case_$$(basename $$case).log | head -3 | sed 's/^/  /'; fi; \
+	done; exit $$status
+
+# Floorplan check of the placed design and the flow settings
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEFS)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(FLOORPLAN_CHECK) --placed $(PLACED_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)
+
+# Floorplan check on deliberate faults, each of which must fail
+check-floorplan-cases: $(RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/cases; status=0; \
+	for case in tests/cases/floorplan/*.sed; do \
+	    def=$(PLACED_DEF); settings=$(FLOW_CONFIG); copy=$(FLOW_DIR)/cases/$$(basename $$case .sed); \
+	    case $$case in *.def.sed) sed -f $$case $(PLACED_DEF) > $$copy; def=$$copy ;; \
+	                   *.mk.sed) sed -f $$case $(FLOW_CONFIG) > $$copy; settings=$$copy ;; esac; \
+	    echo "Case $$case"; \
+	    if $(FLOORPLAN_CHECK) --placed $$def --start $(START_DEF) --settings $$settings > $$copy.log 2>&1; then \
+	        echo "  passed, which it must not"; status=1; \
+	    else grep '^FAIL' $$copy.log | sed 's/^/  /'; fi; \
+	done; exit $$status
+
+# CI: synthesis, the flow through placement, and the checks of the placed design
+ci-flow: check-placed check-floorplan placed-def
 
 FORCE:

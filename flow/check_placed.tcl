@@ -65,7 +65,7 @@ with_output_to_variable setup_report {
 }
 set open_ends [regexp -all -line {^  \S} $setup_report]
 if {!$setup_clean} {
-    fail "unconstrained endpoints: [lindex [split [string trim $setup_report] \n] 0]"
+    fail "$open_ends unconstrained endpoints, such as [lindex [split [string trim $setup_report] \n] 1]"
 }
 puts "Endpoints: $open_ends unconstrained"
 

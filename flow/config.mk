@@ -19,7 +19,14 @@ export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export SDC_SCAN_ENABLE_FREE = 1
 
-# Floorplan
+# Floorplan, core sized from the synthesized area
+export CORE_TARGET_UTILIZATION = 0.54
+export DIE_ASPECT_RATIO = 3.5
+export CORE_SIDE_SPACE = 1.08
+export CORE_END_SPACE = 1.08
+
+# Keep 16 um for the result pins between the buffer band and the correlation memories
+export CORE_LEAST_HEIGHT = 355
 include $(PROJECT_ROOT)/build/flow/floorplan.mk
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl

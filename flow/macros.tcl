@@ -5,6 +5,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 namespace eval macros {
     variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -40,7 +41,7 @@ proc macros::place {inst x y orientation} {
     set box [$inst getBBox]
     set margin_x [expr {round($halo_x * $dbu)}]
     set margin_y [expr {round($halo_y * $dbu)}]
-    odb::dbBox_create $inst [expr {-$margin_x}] [expr {-$margin_y}] $margin_x $margin_y
+    odb::dbBox_create $inst $margin_x $margin_y $margin_x $margin_y
     puts [format "%-45s %-3s %8.3f %8.3f" [$inst getName] $orientation \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
@@ -52,13 +53,13 @@ proc macros::block_cells {x0 y0 x1 y1} {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-# Beam buffer: two columns of two against the long edges, pins facing the channel
+# Beam buffer: two columns of two against the long edges, pins facing the channel, band from the core's lower edge
 set buffers [macros::memories fakeram7_256x256 4]
 set master [[lindex $buffers 0] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
-set south $::env(FLOOR_BUFFER_BOTTOM)
-set north [expr {$::env(FLOOR_BUFFER_TOP) - $height}]
+set south [expr {$core_y0 + $::env(FLOOR_BUFFER_BOTTOM)}]
+set north [expr {$core_y0 + $::env(FLOOR_BUFFER_TOP) - $height}]
 set west $core_x0
 set east [expr {$core_x1 - $width}]
 macros::place [lindex $buffers 0] $west $south MY

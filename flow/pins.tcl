@@ -83,11 +83,11 @@ proc pins::place_bus {input output count low high} {
     }
 }
 
-# Chain pins in the ingress band
-pins::place_bus chain_in chain_out 528 $::env(FLOOR_CHAIN_PIN_LOW) $::env(FLOOR_CHAIN_PIN_HIGH)
+# Chain pins in the ingress band, bands counted from the core's lower edge
+pins::place_bus chain_in chain_out 528 [expr {$core_y0 + $::env(FLOOR_CHAIN_PIN_LOW)}] [expr {$core_y0 + $::env(FLOOR_CHAIN_PIN_HIGH)}]
 
 # Result pins below the correlation memories
-set result_low [expr {$::env(FLOOR_BUFFER_TOP) + $::env(FLOOR_RESULT_PIN_GAP)}]
+set result_low [expr {$core_y0 + $::env(FLOOR_BUFFER_TOP) + $::env(FLOOR_RESULT_PIN_GAP)}]
 set result_high [expr {$core_y1 - $::env(FLOOR_EGRESS_MACRO_HEIGHT) - $::env(FLOOR_RESULT_PIN_GAP)}]
 pins::place_bus result_in result_out 65 $result_low $result_high
 

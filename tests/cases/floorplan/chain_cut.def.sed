@@ -1,0 +1,1 @@
+s/ ( PIN scan_out\[3\] )//
