@@ -75,6 +75,8 @@ module correlation_array_tb;
   int          last_cycle [16];
   int          errors;
   int          latency_seen;
+  int          last_report_cycle;
+  int          closest_reports;
   int          drain_number;
   int          occasion;
   int          cophase_hypothesis [16];
@@ -369,11 +371,11 @@ module correlation_array_tb;
   endtask
 
   task automatic drive_drain(input int k, input bit restart, input logic [15:0] complete,
-                             input logic [15:0] overrun, input int hold_percent);
+                             input logic [15:0] overrun, input int hold_percent, input int reads);
     int subband;
     int beam;
     int carrier;
-    for (int r = 0; r < 4096; r++) begin
+    for (int r = 0; r < reads; r++) begin
       while (random_range(0, 99) < hold_percent) begin
         drive_hold();
       end
@@ -420,9 +422,27 @@ module correlation_array_tb;
     if (checking_cophase) begin
       check_cophase();
     end
-    drive_drain(k, restart, complete, overrun, hold_percent);
+    drive_drain(k, restart, complete, overrun, hold_percent, 4096);
     drain_number++;
     occasion = (occasion + 1) % 256;
+  endtask
+
+  // Reset in the middle of a drain
+  task automatic run_interrupted(input int reads);
+    wait_idle();
+    fill_random(1);
+    $display("drain %0d (reset after %0d reads): occasion %0d", drain_number, reads, occasion);
+    predict_drain(1, 1'b0, occasion, 16'hffff, 16'h0000);
+    drive_drain(1, 1'b0, 16'hffff, 16'h0000, 10, reads);
+    reset = 1'b1;
+    expected_count = checked_count;
+    repeat (3) drive_hold();
+    reset = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      flag[j] = 1'b0;
+    end
+    drain_number++;
+    occasion = 0;
   endtask
 
   task automatic wait_idle();
@@ -476,6 +496,10 @@ module correlation_array_tb;
   // Check every report as it leaves
   always @(posedge clk) begin
     if (!reset) begin
+      if (dut.u_average.read_enable === 1'b1 && dut.u_average.write_enable === 1'b1) begin
+        $display("ERROR cycle %0d: a correlation macro sees a read and a write", cycle);
+        errors++;
+      end
       if (sample_valid === 1'b1 && sample_last === 1'b1 && sample_beam === 4'd15) begin
         last_cycle[sample_subband] = cycle;
       end
@@ -501,6 +525,10 @@ module correlation_array_tb;
             errors++;
           end
           latency_seen = cycle - last_cycle[report[RES_SUBBAND_HI:RES_SUBBAND_LO]];
+          if (checked_count > 0 && cycle - last_report_cycle < closest_reports) begin
+            closest_reports = cycle - last_report_cycle;
+          end
+          last_report_cycle = cycle;
           checked_count++;
         end
       end
@@ -523,6 +551,7 @@ module correlation_array_tb;
     expected_count = 0;
     checked_count = 0;
     cycle = 0;
+    closest_reports = 1 << 30;
     drain_number = 0;
     occasion = 0;
     checking_cophase = 1'b0;
@@ -571,6 +600,11 @@ module correlation_array_tb;
       run_drain("extremes", k, 1'b0, 16'hffff, 16'h0000, 5, 2);
     end
 
+    // Reset mid-drain, then search a partly complete occasion with every flag clear
+    run_interrupted(2000);
+    fill_random(PATTERNS);
+    run_drain("after reset", 6, 1'b0, 16'h5a5a, 16'h0000, 0, 0);
+
     // Random drains
     for (int n = 0; n < drains; n++) begin
       int hold_percent;
@@ -592,8 +626,8 @@ module correlation_array_tb;
 
     wait_idle();
     repeat (50) drive_hold();
-    $display("checked %0d of %0d reports, latency %0d cycles, %0d errors",
-             checked_count, expected_count, latency_seen, errors);
+    $display("checked %0d of %0d reports, latency %0d cycles, closest reports %0d cycles apart, %0d errors",
+             checked_count, expected_count, latency_seen, closest_reports, errors);
     if (errors != 0 || checked_count != expected_count) begin
       $fatal(1, "FAIL");
     end
