@@ -55,7 +55,7 @@ module codebook_search (
   logic signed [27:0]   candidate_score;
   logic [1:0]           candidate_digit;
 
-  // Pick Re or Im and invert for -Re and -Im
+  // Pick Re or Im and invert it for a negative term
   function automatic logic [26:0] rotated(
     input logic        imaginary_selected,
     input logic        negative,
@@ -145,6 +145,7 @@ module codebook_search (
                    + 26'($signed(values[POWER + 3]));
 
   // Sum the common and the two panel-1 parts
+  // Each inverted term still needs its one, which the carries add back.
   always_ff @(posedge clk) begin
     powers <= power_sum;
     common <= term[0] + term[1] + term[2] + 27'(carries[0]);

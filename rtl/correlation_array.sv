@@ -93,6 +93,8 @@ module correlation_array (
   end
 
   // Hold the drain context
+  // The context loads with the first sample of a drain, a stage ahead of the tags, so the previous drain's
+  // last beams keep their own.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_exponent <= '0;
@@ -109,6 +111,7 @@ module correlation_array (
     end
   end
 
+  // Mark the first beam of a drain
   always_ff @(posedge clk) begin
     if (reset) begin
       opening <= 1'b0;

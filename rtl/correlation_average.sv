@@ -34,6 +34,7 @@ module correlation_average (
   logic [15:0][23:0]    adjusted;
 
   // Decide each beam against its subband flag
+  // The sum, address and beam flags hold for sixteen cycles after sum_valid, so the update reads them in place.
   assign flag_selected = flags[address[7:4]] && !clear_flags;
 
   always_comb begin
