@@ -79,8 +79,8 @@ module kumquat_bsel
     .chain_out  (chain_out)
   );
 
-  // Keep decision on the west register
-  assign beat_mine = chain_west[BIT_VALID] && (chain_west[INSTANCE_HI:INSTANCE_LO] == instance_id) && !reset;
+  // The keep decision takes no reset term, because every register behind it resets with priority.
+  assign beat_mine = chain_west[BIT_VALID] && (chain_west[INSTANCE_HI:INSTANCE_LO] == instance_id);
   assign packet_kept = beat_mine && chain_west[BIT_CONFIG];
   assign data_kept = beat_mine && !chain_west[BIT_CONFIG];
 
