@@ -30,7 +30,7 @@ module correlation_average (
   logic                 capture_clock;
   logic                 select_clock;
   logic [15:0][23:0]    stored;
-  logic [15:0][24:0]    difference;
+  logic [15:0][24:0]    step;
   logic [15:0][23:0]    adjusted;
 
   // Decide each beam against its subband flag
@@ -103,18 +103,18 @@ module correlation_average (
     stored <= use_stored ? read_word : '0;
   end
 
-  // Subtract the stored value
+  // Subtract the stored value and shift
   always_ff @(posedge clk) begin
     for (int v = 0; v < 16; v++) begin
-      difference[v] <= 25'($signed(sum[v])) - 25'($signed(stored[v]));
+      step[v] <= (25'($signed(sum[v])) - 25'($signed(stored[v]))) >>> exponent;
     end
   end
 
-  // Add the shifted difference
+  // Add the step
   // The result lies between R and S, so it always fits 24 bits and sat24 never engages.
   always_ff @(posedge clk) begin
     for (int v = 0; v < 16; v++) begin
-      adjusted[v] <= 24'($signed(stored[v]) + ($signed(difference[v]) >>> exponent));
+      adjusted[v] <= 24'($signed(stored[v]) + $signed(step[v]));
     end
   end
 
