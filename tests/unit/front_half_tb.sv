@@ -248,7 +248,7 @@ module front_half_tb;
       running_complete = waiting_complete;
       running_overrun = waiting_overrun;
       drains_started++;
-      $display("cycle %0d: drain of occasion %0d starts", cycle_number, running_occasion);
+      $display("cycle %0d: drain of occasion %0d starts, k %0d, restart %b", cycle_number, running_occasion, running_k, running_restart);
     end
     running_now = running;
     reads_before = read_count;
@@ -583,7 +583,7 @@ module front_half_tb;
   endtask
 
   // One occasion in ascending subbands, a beat every spacing cycles on average
-  task automatic send_occasion(int spacing, int missing_subband, logic repeat_first);
+  task automatic send_occasion(int spacing, int missing_subband, logic repeat_first, logic packet_inside);
     int count;
     count = 0;
     for (int subcarrier = 0; subcarrier < 256; subcarrier++) begin
@@ -595,6 +595,9 @@ module front_half_tb;
           continue;
         end
         cycle(data_beat(panel, subcarrier, count == 1 || (repeat_first && subcarrier % 16 == 0), last), 1'b1);
+        if (packet_inside && count == 500) begin
+          cycle(packet_beat(3, 5, 1'b1), 1'b1);
+        end
         idle(spacing - 1 + (($urandom % 3) == 0 ? 1 : 0));
       end
     end
@@ -658,13 +661,13 @@ module front_half_tb;
     idle(2);
     cycle(packet_beat(0, 2, 1'b0), 1'b1);
     idle(3);
-    send_occasion(2, -1, 1'b0);
+    send_occasion(2, -1, 1'b0, 1'b0);
 
     // Next occasion straight after, paced so that its first subbands overrun
     $display("phase 2: next occasion during the drain, shift 12");
     cycle(packet_beat(12, 1, 1'b0), 1'b1);
     slot_busy_percent = 100;
-    send_occasion(5, 9, 1'b1);
+    send_occasion(5, 9, 1'b1, 1'b0);
     slot_busy_percent = 30;
 
     // A single-beat occasion while the previous one waits
@@ -684,15 +687,15 @@ module front_half_tb;
 
     // Fresh occasion 0 after reset at the default shift
     idle(20);
-    $display("phase 5: occasion after reset, default settings");
+    $display("phase 5: occasion after reset, default settings, a packet in the middle of the fill");
     cycle(foreign_beat(), 1'b1);
-    send_occasion(1, 3, 1'b0);
+    send_occasion(1, 3, 1'b0, 1'b1);
     idle(READS + 300);
 
     // Shift 15, then fill the queue and place a report in each cycle that one arrives
-    $display("phase 6: shift 15, reports arriving at a full queue that places one");
+    $display("phase 6: shift 15 and the restart held over from the earlier packet, reports arriving at a full queue that places one");
     cycle(packet_beat(15, 0, 1'b0), 1'b1);
-    send_occasion(1, -1, 1'b0);
+    send_occasion(1, -1, 1'b0, 1'b0);
     begin
       int reports_before;
       int dropped_before;
@@ -717,8 +720,8 @@ module front_half_tb;
 
     $display("writes %0d, reads %0d, samples %0d, holds %0d, beats dropped %0d, occasions discarded %0d, drains %0d",
              writes_checked, reads_checked, samples_checked, holds_seen, beats_dropped, occasions_discarded, drains_started);
-    $display("reports checked %0d, placed %0d, dropped %0d, carrying reports_dropped %0d",
-             reports_checked, reports_placed, reports_dropped, flagged_reports);
+    $display("reports checked %0d, placed %0d, dropped %0d, carrying reports_dropped %0d, restarted %0d",
+             reports_checked, reports_placed, reports_dropped, flagged_reports, restarts_seen);
     $display("report enters the queue %0d cycles after its subband's last read, and reaches result_out %0d cycles after it at the earliest",
              report_latency, placement_latency);
     if (holds_seen == 0 || beats_dropped == 0 || occasions_discarded == 0 || reports_dropped == 0 || flagged_reports == 0 || reports_checked < 32) begin
