@@ -67,7 +67,7 @@ module panel_transform
   logic [7:0]              low_byte_next [2*BEAMS];
   logic [255:0]            write_data_next;
   logic [3:0]              stage1_shift;
-  logic [3:0]              stage2_shift;
+  logic [3:0]              stage2_shift [BEAMS];
   logic [1:0]              stage1_panel;
   logic [1:0]              stage2_panel;
   logic [1:0]              stage3_panel;
@@ -171,10 +171,13 @@ module panel_transform
     end
   end
 
+  // Keep a copy of the shift for each beam, because a single register drives some 600 shifter selects and misses the clock.
   always_ff @(posedge stage2_clk) begin
     beam_real <= beam_real_next;
     beam_imag <= beam_imag_next;
-    stage2_shift <= stage1_shift;
+    for (int b = 0; b < BEAMS; b++) begin
+      stage2_shift[b] <= stage1_shift;
+    end
     stage2_panel <= stage1_panel;
     stage2_subcarrier <= stage1_subcarrier;
   end
@@ -186,7 +189,7 @@ module panel_transform
       logic signed [VALUE_W:0]   shifted;
       logic signed [VALUE_W-1:0] floor_value;
       extended = {(v % 2 == 0) ? beam_real[v/2] : beam_imag[v/2], 1'b0};
-      shifted = extended >>> stage2_shift;
+      shifted = extended >>> stage2_shift[v/2];
       floor_value = shifted[VALUE_W:1];
       round_up_next[v] = shifted[0];
       clip_high_next[v] = floor_value >= 20'sd127;
