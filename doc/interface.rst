@@ -247,8 +247,9 @@ hypothesis and score, and these status bits:
 * ``reports_dropped``: a report of this copy was dropped for want of room in the
   queue since the last report that entered the queue.
 
-A report enters a two-entry queue a fixed number of cycles after the drain's last
-read of its subband. A report that finds both entries taken is dropped. Room is
+A report enters a two-entry queue 31 cycles after the drain's last read of its
+subband, so it can be placed into the slot presented in that cycle and appear on
+``result_out`` 33 cycles after the read at the earliest. A report that finds both entries taken is dropped. Room is
 counted after the cycle's placement, so an entry that leaves in the cycle in which
 a report arrives makes room for it.
 

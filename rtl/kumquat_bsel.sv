@@ -27,6 +27,7 @@ module kumquat_bsel
   logic                open;
   logic                written;
   logic                close_accept;
+  logic                discard;
   logic [7:0]          close_occasion;
   logic [2:0]          close_k;
   logic                close_restart;
@@ -84,6 +85,9 @@ module kumquat_bsel
   assign packet_kept = beat_mine && chain_west[BIT_CONFIG];
   assign data_kept = beat_mine && !chain_west[BIT_CONFIG];
 
+  // An occasion that closes while another waits is discarded
+  assign discard = data_kept && chain_west[BIT_LAST] && !close_accept;
+
   config_registers u_config (
     .clk            (clk),
     .reset          (reset),
@@ -92,6 +96,7 @@ module kumquat_bsel
     .packet_k       (chain_west[CFG_K_HI:CFG_K_LO]),
     .packet_restart (chain_west[CFG_RESTART]),
     .open           (open),
+    .discard        (discard),
     .beat_shift     (beat_shift),
     .beat_k         (beat_k),
     .beat_restart   (beat_restart)
