@@ -248,8 +248,8 @@ hypothesis and score, and these status bits:
   queue since the last report that entered the queue.
 
 A report enters a two-entry queue 31 cycles after the drain's last read of its
-subband, so it can be placed into the slot presented in that cycle and appear on
-``result_out`` 33 cycles after the read at the earliest. A report that finds both entries taken is dropped. Room is
+subband. With idle slots arriving, it appears on ``result_out`` 33 cycles after
+that read. A report that finds both entries taken is dropped. Room is
 counted after the cycle's placement, so an entry that leaves in the cycle in which
 a report arrives makes room for it.
 
