@@ -70,7 +70,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_R" $(FLOW_TOOL_VARS)
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl) tools/tools.mk
-PLACE_INPUTS = flow/post_global_place.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS = flow/post_global_place.tcl flow/post_resize.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
 	$(call hash_stamp,$(FLOORPLAN_INPUTS),$(DONT_USE) $(THREADS))

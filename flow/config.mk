@@ -73,6 +73,7 @@ export PDN_MACRO_M5_PITCH = 2.16
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 
 # Clock tree

@@ -2,3 +2,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,record
 place-first-rtl,detailed placement,-75.5,-23214.9,not timed,not run,not run,5349,36475,place-first-rtl.rst
 place-synth-margin,detailed placement,-30.2,-190.1,not timed,not run,not run,5426,36925,place-first-rtl.rst
 place-gated-rtl,detailed placement,25.8,0.0,not timed,not run,not run,5312,39340,place-gated-rtl.rst
+place-u147-norepair,detailed placement,-93.6,-485.9,not timed,not run,not run,5291,39077,place-resize-repair.rst
+place-u147-repair,detailed placement,58.9,0.0,not timed,not run,not run,5291,38956,place-resize-repair.rst
+place-u87-norepair,detailed placement,47.5,0.0,not timed,not run,not run,5272,38956,place-resize-repair.rst
+place-u87-repair,detailed placement,48.1,0.0,not timed,not run,not run,5272,38951,place-resize-repair.rst
