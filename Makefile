@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # Sources and cells
+FLOW_HOME ?= /opt/orfs/flow
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell cat $(RTL_LIST) 2>/dev/null)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -122,11 +123,11 @@ clean-flow:
 
 # Placed design checks on the flow's constraints and on each mode's own
 check-placed: $(RESULTS)/3_place.odb
-	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc SDC_SCAN_ENABLE_FREE=1 \
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc SDC_SCAN_ENABLE_FREE=1 \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_flow.log
-	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc \
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_func.log
-	CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/shift.sdc \
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/shift.sdc \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_shift.log
 
 # Placed design checks on deliberate faults, each of which must fail
@@ -136,7 +137,7 @@ check-placed-cases: $(RESULTS)/3_place.odb
 	    sdc=constraints/func.sdc; edit=; \
 	    case $$case in *.sdc) sdc=$$case ;; *.tcl) edit=$$case ;; esac; \
 	    echo "Case $$case"; \
-	    if CHECK_LIBS="$(SLOW_LIBS)" CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
+	    if CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
 	        $(router) flow/check_placed.tcl > $(FLOW_DIR)/case_$$(basename $$case).log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
 	    else grep '^FAIL' $(FLOW_DIR)/case_$$(basename $$case).log | head -3 | sed 's/^/  /'; fi; \

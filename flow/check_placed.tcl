@@ -61,7 +61,7 @@ puts "Constraints: [llength $unmatched] patterns match nothing"
 
 # Refuse unconstrained endpoints
 with_output_to_variable setup_report {
-    set setup_clean [check_setup -unconstrained_endpoints]
+    set setup_clean [check_setup -verbose -unconstrained_endpoints]
 }
 set open_ends [regexp -all -line {^  \S} $setup_report]
 if {!$setup_clean} {
@@ -131,6 +131,31 @@ foreach net {VDD VSS} {
         fail "grid of $net is not in one piece: $message"
     }
 }
+
+# Hold SLVT to its share of the cells, and flip-flops and clock gates to LVT
+set cells 0
+set slvt 0
+set fast_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    incr cells
+    if {[string match *_SL $name]} {
+        incr slvt
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $name]} {
+            lappend fast_registers [$inst getName]
+        }
+    }
+}
+set share [expr {100.0 * $slvt / $cells}]
+if {$share > $::env(CHECK_SLVT_PCT)} {
+    fail [format "SLVT is %.1f %% of the cells, over %s %%" $share $::env(CHECK_SLVT_PCT)]
+}
+if {[llength $fast_registers]} {
+    fail "[llength $fast_registers] flip-flops or clock gates are SLVT, such as [lindex $fast_registers 0]"
+}
+puts [format "Threshold voltage: %d of %d cells SLVT (%.1f %%)" $slvt $cells $share]
 
 if {$failures} {
     puts "Placed design checks: $failures failed"

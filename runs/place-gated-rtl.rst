@@ -3,7 +3,7 @@ Placement of the RTL with gated correlation banks
 
 This run places the RTL in which the three once-a-beam register banks of the
 correlation array have clock gates and the search rotations are registered. It
-is the reference for the floorplan check and for the early sign-off run, and it
+was the reference for the floorplan check and for the early sign-off run, and it
 repeats bit for bit (two runs from an empty build folder gave the same DEF).
 
 Results
