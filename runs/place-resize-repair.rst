@@ -43,6 +43,19 @@ flip-flops, 12.7 % SLVT), a starting utilization of 54.0 % in a
 105.948 x 370.818 um die, and 38,951 placed cells besides 4,802 taps, of which
 20.6 % are SLVT.
 
+Early sign-off
+--------------
+
+``make early`` ran the sign-off command's early checks on the reference run's
+placed DEF, with the project's sign-off configuration::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    figures: timed_endpoints=34004 exceptions=2 excepted_endpoints=0
+
 Not checked
 -----------
 
