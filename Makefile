@@ -26,7 +26,7 @@ FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
 PLACED_DEF := $(RESULTS)/3_place.def
 START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
-.PHONY: all synth floorplan place placed-def early picture check-floorplan check-floorplan-cases \
+.PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
 all: place
 
@@ -98,6 +98,17 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/place.sha256
 	$(ORFS) do-place
 
 place: $(RESULTS)/3_place.odb
+
+# Clock tree, from the hooks and settings of flow/cts*
+CTS_INPUTS = $(wildcard flow/cts.mk flow/cts*.tcl)
+
+$(FLOW_DIR)/cts.sha256: FORCE
+	$(call hash_stamp,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_DIR)/cts.sha256
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
 
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
