@@ -7,14 +7,21 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-# Track grid and strap bands of each pin layer
+# Track grid, least width and strap bands of each pin layer
 namespace eval pins {
     variable die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-    variable offset [dict create M4 0.012 M5 0.012 M6 0.016]
-    variable pitch [dict create M4 0.048 M5 0.048 M6 0.064]
-    variable width [dict create M4 0.024 M5 0.032 M6 0.032]
+    variable offset {}
+    variable pitch {}
+    variable width {}
     variable depth 0.5
     variable straps [dict create M4 {} M5 {} M6 {}]
+}
+foreach {name axis} {M4 Y M5 X M6 Y} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set lines [[$block findTrackGrid $layer] getGrid$axis]
+    dict set pins::offset $name [expr {double([lindex $lines 0]) / $dbu}]
+    dict set pins::pitch $name [expr {double([lindex $lines 1] - [lindex $lines 0]) / $dbu}]
+    dict set pins::width $name [expr {double([$layer getWidth]) / $dbu}]
 }
 set keep_out 0.1
 foreach {layer base} [list M5 $core_x0 M6 $core_y0] {
