@@ -18,6 +18,7 @@ PART = "fakeram_256x128"
 EGRESS_CHANNEL = 30.0
 CHAINS = 16
 EDGE_TOLERANCE = 0.001
+SUPPLY_CLEARANCE = 0.5
 
 failures = []
 
@@ -79,7 +80,7 @@ def statements(path, section):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "layers": set(), "supply_x": []}
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -131,9 +132,16 @@ def read_def(path):
             design["blockages"].append([float(words[at + step]) * scale for step in (2, 3, 6, 7)])
     for section in ("SPECIALNETS", "NETS"):
         for words in statements(path, section):
+            half = 0.0
             for index, word in enumerate(words):
                 if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
                     design["layers"].add(words[index + 1])
+                    if section == "SPECIALNETS" and words[index + 2].isdigit():
+                        half = float(words[index + 2]) * scale / 2
+                elif section == "SPECIALNETS" and word == "(" and words[index + 1] != "*" \
+                        and re.match(r"-?\d+$", words[index + 1]):
+                    x = float(words[index + 1]) * scale
+                    design["supply_x"].extend([x - half, x + half])
     return design
 
 
@@ -375,6 +383,20 @@ def check_pins(design, settings):
         passed(f"VDD and VSS pins on the {TOP_LAYER} straps")
 
 
+def check_supply_edges(design):
+    print("Supply wires")
+    x0, _, x1, _ = design["die"]
+    if not design["supply_x"]:
+        fail("the layout has no supply wires")
+        return
+    west, east = min(design["supply_x"]) - x0, x1 - max(design["supply_x"])
+    text = f"supply wires end {west:.3f} um from the west edge and {east:.3f} um from the east edge"
+    if min(west, east) < SUPPLY_CLEARANCE:
+        fail(text + f", closer than {SUPPLY_CLEARANCE} um to an abutted neighbour")
+    else:
+        passed(text)
+
+
 def check_layers(design):
     print("Layers")
     limit = LAYER_ORDER.index(TOP_LAYER)
@@ -469,6 +491,7 @@ def main():
     check_outline(design)
     check_macros(design, settings, sizes)
     check_pins(design, settings)
+    check_supply_edges(design)
     check_layers(design)
     check_chains(design, options.placed)
     if failures:
