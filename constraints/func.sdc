@@ -22,7 +22,7 @@ if {[info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Clock driver
+# Clock driver, left out where the timing views are written, because they would count it into every arc
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R [get_ports clk]
 }

@@ -17,7 +17,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # Hold scan_en high, because this mode only shifts the chains
 set_case_analysis 1 [get_ports scan_en]
 
-# Clock driver
+# Clock driver, left out where the timing views are written, because they would count it into every arc
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R [get_ports clk]
 }
