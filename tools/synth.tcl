@@ -56,7 +56,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Widen the setup uncertainty, because the estimate sees neither the scan flops nor placement
 set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [get_clocks clk]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
