@@ -41,9 +41,11 @@ if { [llength $leaves] == 0 } {
 }
 
 # Give each SRAM a leaf buffer of its own beside its clock pin
-# The buffer copies the nearest register leaf and hangs on that leaf's parent,
-# so the macro is clocked with the registers around it rather than one long
-# wire later.
+# The buffer hangs on the parent of the nearest register leaf, so the macro
+# is clocked with the registers around it rather than one long wire later.
+# It is the largest tree buffer, because an SRAM clock pin loads about as much
+# as a whole leaf of registers.
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_index 0
 foreach inst_name $::cts_macro_clocks {
   set macro [$block findInst $inst_name]
@@ -59,9 +61,8 @@ foreach inst_name $::cts_macro_clocks {
   }
   set leaf_buffer [[lindex $best 0] getInst]
   set parent_net [[$leaf_buffer findITerm A] getNet]
-  set master [$leaf_buffer getMaster]
 
-  set buffer [odb::dbInst_create $block $master clock_macro_buffer_$macro_index]
+  set buffer [odb::dbInst_create $block $macro_master clock_macro_buffer_$macro_index]
   set net [odb::dbNet_create $block clock_macro_$macro_index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent_net
@@ -71,15 +72,15 @@ foreach inst_name $::cts_macro_clocks {
   # Start it just outside the macro edge that holds the pin
   set box [$macro getBBox]
   if { $pin_x - [$box xMin] < [$box xMax] - $pin_x } {
-    set x [expr {[$box xMin] - [$master getWidth]}]
+    set x [expr {[$box xMin] - [$macro_master getWidth]}]
   } else {
     set x [$box xMax]
   }
   set core [$block getCoreArea]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$macro_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s clk on %s, a copy of %s %.1f um away" \
+  puts [format "clock tree: %s clk on %s, beside %s %.1f um away" \
     $inst_name [$buffer getName] [$leaf_buffer getName] [expr {[lindex $best 1] / double([$block getDbUnitsPerMicron])}]]
   incr macro_index
 }
