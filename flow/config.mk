@@ -27,6 +27,8 @@ export CORE_END_SPACE = 1.08
 
 # Keep 16 um for the result pins between the buffer band and the correlation memories
 export CORE_LEAST_HEIGHT = 355
+
+# Die and core as the core size step wrote them, then pins
 include $(PROJECT_ROOT)/build/flow/floorplan.mk
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
