@@ -7,6 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACRO_NAMES ?= fakeram7_256x256 fakeram_256x128
 
 EQUIVALENCE_DB ?= $(PROJECT_ROOT)/build/flow/results/asap7/$(DESIGN_NAME)/base/3_place.odb
+EQUIVALENCE_STAGES ?= $(PROJECT_ROOT)/build/synth/stages
 EQUIVALENCE_DIR := $(PROJECT_ROOT)/build/eqcheck
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET_S ?= 600
@@ -30,9 +31,17 @@ equivalence-inputs: $(EQUIVALENCE_DB)
 	@echo "equivalence: netlist from $(EQUIVALENCE_DB)"
 	EQUIVALENCE_DB=$(EQUIVALENCE_DB) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
 	    $(ROUTER_EXE) -no_splash -exit $(PROJECT_ROOT)/tools/eqcheck/netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
-	@libs=$$(printf "'%s', " $(EQUIVALENCE_LIBS)); \
+	@rm -rf $(EQUIVALENCE_DIR)/in/stages
+	@if [ -d $(EQUIVALENCE_STAGES) ]; then \
+	    cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages; hints="hints: [in/stages]"; \
+	    echo "equivalence: hints from $(EQUIVALENCE_STAGES)"; \
+	else \
+	    hints=""; echo "equivalence: no synthesis stages, so no hints"; \
+	fi; \
+	libs=$$(printf "'%s', " $(EQUIVALENCE_LIBS)); \
 	sed -e "s|@TOP@|$(DESIGN_NAME)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" \
-	    -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" $(PROJECT_ROOT)/tools/eqcheck/job.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
+	    -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" -e "s|@HINTS@|$$hints|" \
+	    $(PROJECT_ROOT)/tools/eqcheck/job.yaml.in > $(EQUIVALENCE_DIR)/job.yaml
 
 # Prove the netlist equal to the RTL
 equivalence: equivalence-inputs
