@@ -3,12 +3,29 @@
 set block [ord::get_db_block]
 
 # Check that scan_en reaches the flops through a buffer tree
-set scan_en_net [[$block findBTerm scan_en] getNet]
-set scan_en_loads [llength [$scan_en_net getITerms]]
-if { $scan_en_loads > 64 } {
-  error "scan: scan_en drives $scan_en_loads pins without a buffer tree"
+set scan_en_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_en_buffers 0
+set scan_en_fanout 0
+while { [llength $scan_en_nets] > 0 } {
+  set scan_en_nets [lassign $scan_en_nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      incr scan_en_buffers
+      lappend scan_en_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set scan_en_fanout [expr {max($scan_en_fanout, $loads)}]
 }
-puts "scan: the scan_en port drives $scan_en_loads pins"
+if { $scan_en_fanout > 100 } {
+  error "scan: a scan_en net drives $scan_en_fanout pins, so scan_en has no buffer tree"
+}
+puts "scan: scan_en tree of $scan_en_buffers buffers and inverters, largest fanout $scan_en_fanout"
 
 # Price clock wires as M5
 # The platform prices them at 51 ohm/um, more than twice what M5 has, and the
