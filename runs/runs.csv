@@ -6,3 +6,5 @@ place-u147-norepair,detailed placement,-93.6,-485.9,not timed,not run,not run,52
 place-u147-repair,detailed placement,58.9,0.0,not timed,not run,not run,5291,38956,place-resize-repair.rst
 place-u87-norepair,detailed placement,47.5,0.0,not timed,not run,not run,5272,38956,place-resize-repair.rst
 place-u87-repair,detailed placement,48.1,0.0,not timed,not run,not run,5272,38951,place-resize-repair.rst
+cts-leaf-net,clock tree,16.9,0.0,10.9,not run,not run,6403,41161,cts-trial.rst
+cts-macro-buffer,clock tree,16.4,0.0,8.6,not run,not run,6335,40195,cts-trial.rst
