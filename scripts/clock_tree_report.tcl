@@ -84,8 +84,8 @@ puts "clock report: [llength $registers] register and [llength $macros] macro cl
 report_worst_slack -max
 
 # Take each sink's latency from the clk port
-# With late and early derates set, the midpoint of the two is the delay
-# without derates, which is what the tree is held to.
+# The midpoint of the early and late arrivals takes the derates of the SDC out
+# again, to within the difference of their slews.
 proc rise_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
   set total 0.0
