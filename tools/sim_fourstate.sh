@@ -1,7 +1,5 @@
 #!/bin/sh
 # Four-state simulation
-#
-# sim_fourstate.sh LOG SEED FILELIST TOP[,TOP...] [PLUSARG...]
 
 set -u
 
