@@ -22,9 +22,9 @@ proc scan_inst_center { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Place a port buffer beside its pin, inside the core
-proc scan_port_buffer { block port name } {
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Place a port cell beside its pin, inside the core
+proc scan_port_buffer { block port name {master_name BUFx2_ASAP7_75t_L} } {
+  set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
   set core [$block getCoreArea]
   lassign [scan_port_center $port] x y
@@ -239,7 +239,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm Y] connect $port_net
     set sink [$buffer findITerm A]
   }
-  $sink connect $source_net
+
+  # Gate the chain's end with scan_en so that scan_out stays low in functional mode
+  set gate [scan_port_buffer $block $out_port scan_out_gate_$chain AND2x2_ASAP7_75t_L]
+  [$gate findITerm A] connect $source_net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated_net
+  $sink connect $gated_net
   set here [scan_port_center $out_port]
   set wire_length [expr {$wire_length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
 
