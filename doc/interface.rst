@@ -306,7 +306,8 @@ a report arriving at a full queue   the report is dropped, and the next
 Scan
 ----
 
-In functional mode ``scan_en`` is low. With ``scan_en`` high, every flip-flop
+In functional mode ``scan_en`` is low, and ``scan_out`` is held low. With
+``scan_en`` high, every flip-flop
 shifts from ``scan_in[i]`` to ``scan_out[i]`` along sixteen chains. The chains are
 stitched during layout. The scan flip-flops have an inverting output, so a
 chain may invert, and the scan definition written with the netlist gives each
