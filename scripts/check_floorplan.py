@@ -421,6 +421,18 @@ def check_chains(design, path):
             pin_net[pair] = net
     masters = {name: entry["master"] for name, entry in design["components"].items()}
 
+    # Collect the scan_en tree, which may gate a chain's end
+    enable_nets = set()
+    queue = [pin_net.get(("PIN", "scan_en"))]
+    while queue:
+        current = queue.pop()
+        if not current or current in enable_nets:
+            continue
+        enable_nets.add(current)
+        for inst, pin in nets.get(current, []):
+            if pin == "A" and re.match(r"(BUF|HB)", masters.get(inst, "")):
+                queue.append(pin_net.get((inst, "Y")))
+
     def reached(net, seen):
         found = []
         queue = [net]
@@ -435,6 +447,10 @@ def check_chains(design, path):
                 elif pin == "SI" and inst in scan:
                     found.append((inst, pin))
                 elif re.match(r"(BUF|INV|HB)", masters.get(inst, "")) and pin == "A":
+                    output = pin_net.get((inst, "Y"))
+                    if output:
+                        queue.append(output)
+                elif masters.get(inst, "").startswith("AND2") and pin == "A" and pin_net.get((inst, "B")) in enable_nets:
                     output = pin_net.get((inst, "Y"))
                     if output:
                         queue.append(output)
