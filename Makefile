@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+include tools/equivalence.mk
 
 # Sources and cells
 FLOW_HOME ?= /opt/orfs/flow
@@ -28,6 +29,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
+.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -110,6 +112,21 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_DIR)/cts.sha256
 
 cts: $(RESULTS)/4_cts.odb
 
+# Clock insertion and skew, macros' clock pins included, one corner a session
+clock-report: $(RESULTS)/4_cts.odb
+	@for corner in SS TT FF; do \
+	    CLOCK_CORNER=$$corner CLOCK_DESIGN=$(RESULTS)/4_cts.odb CLOCK_REPORT=$(REPORTS)/clock_$$corner.tsv \
+	        $(router) scripts/clock_tree_report.tcl || exit 1; \
+	done
+
+# Clock report on a layout with one macro clock pin left open, which must fail
+clock-report-case:
+	@if CLOCK_CORNER=SS CLOCK_DESIGN=tests/cases/clock/unclocked_macro.def \
+	    CLOCK_SDC=tests/cases/clock/unclocked_macro.sdc $(router) scripts/clock_tree_report.tcl \
+	    > $(FLOW_DIR)/clock_case.log 2>&1; then \
+	    echo "clock report passed the unclocked macro, which it must not"; exit 1; \
+	else echo "clock report failed the unclocked macro, as it must"; fi
+
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
 	@echo "Placed DEF: $(PLACED_DEF)"
@@ -175,5 +192,26 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 
 # CI: synthesis, the flow through placement, and the checks of the placed design
 ci-flow: check-placed check-floorplan placed-def
+
+# Function checks of the sign-off command: lock, design, bench and mutants
+FUNCTION_OUT := $(PROJECT_ROOT)/build/signoff/function
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j 4 --out $(FUNCTION_OUT)
+
+# Four-state check of the control outputs after reset, and its failing case
+xcheck:
+	scripts/xcheck
+
+xcheck-case:
+	@if scripts/xcheck --case tests/cases/xcheck/floating_scan_out.sv > build/xcheck_case.log 2>&1; then \
+	    echo "four-state check passed a floating scan_out, which it must not"; exit 1; \
+	else echo "four-state check failed a floating scan_out, as it must"; fi
+
+# Own checks on deliberate faults
+check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case
+
+# Everything that CI runs
+ci: function ci-flow equivalence early xcheck check-cases
+	@echo "ci: all checks passed"
 
 FORCE:
