@@ -255,7 +255,10 @@ planned core                    rounded up                      110 × 385 um
 utilization of the planned core 22,585 / 42,350                 53.3 %
 =============================== =============================== ==============
 
-Measured after synthesis: cell area pending. The integrator enters it here.
+The first synthesis at eight lanes measured 5,272 um² of cells (35,730 cells),
+well under the 7,200 um² planned. At 54 % the core is therefore smaller than
+planned: 103.8 x 368.6 um inside a die of 105.9 x 370.8 um (run
+``place-u87-repair``).
 
 The floorplan script sizes the die from the synthesized cell area by the same
 arithmetic, trying widths on the site grid for the core that comes nearest
@@ -523,15 +526,24 @@ corners loaded takes the slow clock-to-output.
 Measured
 --------
 
-The integrator fills these lines as results arrive.
+=================================== ============================== =====================
+Figure                              Value                          Run
+=================================== ============================== =====================
+synthesized cells                   35,730 (7,463 flip-flops)      place-u87-repair
+placed cells                        38,967 besides 4,802 taps      make ci-flow
+``LANES`` from trial synthesis      8                              place-u87-repair
+placed WNS at SS                    +48.4 ps, ideal clocks         make ci-flow
+=================================== ============================== =====================
 
-=================================== ==============
-Figure                              Value
-=================================== ==============
-synthesized cells                   pending
-``LANES`` from trial synthesis      pending
-placed WNS at SS                    pending
-=================================== ==============
+Eight lanes were kept. At eight lanes 38,967 cells are placed before the clock
+tree, and the trial tree brought that to 40,195 with its hold buffers, so
+routing repair and the final hold fixes are expected to land near the planned
+50,000. Sixteen lanes would add about 8,800 cells by the unit counts of the
+first synthesis (eight more lanes at 889 cells each and a second search at
+2,369), which overshoots by more than eight lanes falls short, and four lanes
+would fall further short. Only eight lanes were built, because the correlation
+array's interface carries one beam a cycle, so the other two counts are
+estimates from those unit counts.
 
 
 RTL freeze
