@@ -14,6 +14,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Slow and fast corners, so that hold is repaired at FF too
+# The SRAMs have a typical view only, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
@@ -80,6 +89,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 
 # Clock tree
 -include $(PROJECT_ROOT)/flow/cts.mk
+
+# Timing repair margin
+# Port paths must keep 6 ps of hold slack at FF beyond the uncertainty, because
+# abutted copies time 4 to 6 ps worse, and the routed wires take a few more.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
