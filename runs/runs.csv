@@ -8,3 +8,6 @@ place-u87-norepair,detailed placement,47.5,0.0,not timed,not run,not run,5272,38
 place-u87-repair,detailed placement,48.1,0.0,not timed,not run,not run,5272,38951,place-resize-repair.rst
 cts-leaf-net,clock tree,16.9,0.0,10.9,not run,not run,6403,41161,cts-trial.rst
 cts-macro-buffer,clock tree,16.4,0.0,8.6,not run,not run,6335,40195,cts-trial.rst
+scan-shift-cts,clock tree (scan shift),not timed,not timed,not timed,not run,not run,not measured,42931,scan-shift-cts.rst
+harness-flat-placed,detailed placement (four-copy harness),612.7,0.0,42.9,not run,not run,not measured,156040,harness-flat-cts.rst
+harness-flat-cts,clock tree (four-copy harness),521.4,0.0,53.8,not run,not run,not measured,173960,harness-flat-cts.rst
