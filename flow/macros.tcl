@@ -31,11 +31,42 @@ proc macros::memories {master count} {
     return $ordered
 }
 
+# Move y by less than one track so that the macro's M4 pins lie on the M4 tracks
+# The router finds no access to a block pin between tracks. Macros in the
+# south half move up and those in the north half move down, so each stays
+# inside its band.
+proc macros::on_track {inst y} {
+    variable dbu
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M4]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    set pin_y ""
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+        }
+    }
+    set low [expr {round($y * $dbu) + $pin_y}]
+    set below [expr {$low - (($low - $origin) % $step)}]
+    set core [$block getCoreArea]
+    if {2 * $low > [$core yMin] + [$core yMax] && $below != $low} {
+        set low $below
+    } elseif {$below != $low} {
+        set low [expr {$below + $step}]
+    }
+    return [expr {double($low - $pin_y) / $dbu}]
+}
+
 # Place a macro with its lower left corner at x y, fix it and give it a halo
 proc macros::place {inst x y orientation} {
     variable dbu
     variable halo_x
     variable halo_y
+    set y [macros::on_track $inst $y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]

@@ -18,6 +18,7 @@ PART = "fakeram_256x128"
 EGRESS_CHANNEL = 30.0
 CHAINS = 16
 EDGE_TOLERANCE = 0.001
+M4_PITCH = 0.048
 SUPPLY_CLEARANCE = 0.5
 
 failures = []
@@ -302,10 +303,11 @@ def check_macros(design, settings, sizes):
         else:
             passed(f"gap above {lower[1]} blocked")
     part_width, part_height = sizes[PART]
+    # The correlation memories may sit up to one M4 track below the core edge, where their pins meet the tracks
     top = core_y1 - part_height
-    rule(parts[0][0], parts[0][1], "FN", core_x0, y=top)
-    rule(parts[1][0], parts[1][1], "N", core_x0 + part_width + EGRESS_CHANNEL, y=top)
-    rule(parts[2][0], parts[2][1], "N", core_x1 - part_width, y=top)
+    rule(parts[0][0], parts[0][1], "FN", core_x0, low=top - M4_PITCH, high=core_y1)
+    rule(parts[1][0], parts[1][1], "N", core_x0 + part_width + EGRESS_CHANNEL, low=top - M4_PITCH, high=core_y1)
+    rule(parts[2][0], parts[2][1], "N", core_x1 - part_width, low=top - M4_PITCH, high=core_y1)
 
     placed = [(name, entry) for name, entry in design["components"].items() if entry["master"] not in (BUFFER, PART)]
     inside = 0
