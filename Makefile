@@ -29,7 +29,8 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
-.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case readme-picture
+.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case
+.PHONY: grt grt-picture route final eco readme-picture
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -126,6 +127,59 @@ clock-report-case:
 	    > $(FLOW_DIR)/clock_case.log 2>&1; then \
 	    echo "clock report passed the unclocked macro, which it must not"; exit 1; \
 	else echo "clock report failed the unclocked macro, as it must"; fi
+
+# Global route, stopped by the router on any overflow
+ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
+
+$(FLOW_DIR)/route.sha256: FORCE
+	$(call hash_stamp,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW_DIR)/route.sha256
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Picture of the globally routed placement, to judge before detailed routing
+$(FLOW_DIR)/$(DESIGN_NAME)_grt.png: $(RESULTS)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
+	    PICTURE_DEF=$(RESULTS)/5_1_grt.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
+
+grt-picture: $(FLOW_DIR)/$(DESIGN_NAME)_grt.png
+
+# Detailed route and row fill
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -q "Number of violations = 0\." $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log || \
+	    { echo "detailed route left violations"; exit 1; }
+
+route: $(RESULTS)/5_route.odb
+
+# Final database, DEF, netlist, parasitics and GDS
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+final: $(RESULTS)/6_final.gds
+
+# Scripted ECO on the routed database, rerun whenever its script changes
+ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)/parasitics
+
+$(FLOW_DIR)/eco.sha256: FORCE
+	$(call hash_stamp,flow/eco.tcl)
+
+$(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	@grep -q "Number of violations = 0\." $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco.log || \
+	    { echo "ECO routing left violations"; exit 1; }
+
+# Stream the ECO layout beside the flow's own, so the technology file finds its LEFs
+$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
+	    -rd in_files="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/objects/asap7/$(DESIGN_NAME)/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco_gds.log
+
+eco: $(RESULTS)/7_eco.gds
 
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }

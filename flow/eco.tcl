@@ -1,0 +1,96 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+source_env_var_if_exists FASTROUTE_TCL
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# List the pins of every signal net, with each pin's cell, master and place
+proc eco_net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Read the parasitics of each corner, from sign-off where a run gave them
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if { $spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef] } {
+  puts "eco: parasitics from $spef_dir"
+  read_spef -corner slow $spef_dir/slow.spef
+  read_spef -corner fast $spef_dir/fast.spef
+} else {
+  puts "eco: parasitics extracted from the routed wires"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# Report what is left to repair
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set before [eco_net_pins $block]
+
+# Repair on the extracted wires, setup only where it fails, so that cells on met paths keep their size
+remove_fillers
+global_route -start_incremental
+repair_design
+if { [sta::worst_slack -max] < 0 } {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Destroy the wires of every net whose pins were added, removed, resized or moved
+set after [eco_net_pins $block]
+set touched 0
+dict for {name entries} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $entries } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+
+# Route the touched nets, then fill the rows again
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Write the database, the DEF and the netlist
+write_db $::env(RESULTS_DIR)/7_eco.odb
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
+
+# Report the result on freshly extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
