@@ -9,7 +9,8 @@ flow could not change them halfway:
 =================== ==================== ======================================
 File                SHA-256 (first 16)   Content
 =================== ==================== ======================================
-``3_place.odb``     ``890f690f305d611f`` placed database
+``3_place.odb``     ``9aca4a3232b0639a`` placed database
+``3_place.def``     ``890f690f305d611f`` placed DEF, for the harness pins
 ``4_cts.odb``       ``d0f17f46f51520a7`` clock tree database, repaired at SS
                                          and FF
 ``scan_chains.def`` ``3882a83eb629b7bc`` chain order written by the stitch
