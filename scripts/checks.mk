@@ -1,0 +1,40 @@
+# Scan shift simulation and the four-copy harness
+
+.PHONY: scan-shift scan-shift-case harness harness-cases
+
+# Layout the scan shift and the harness read: the clock tree now, the final database once routed
+CHECK_LAYOUT ?= $(RESULTS)/4_cts.odb
+SCAN_DEF = $(RESULTS)/scan_chains.def
+
+# Scan shift through every chain of the layout's netlist
+scan-shift: $(CHECK_LAYOUT)
+	scripts/scan_shift --layout $(CHECK_LAYOUT) --scan-def $(SCAN_DEF)
+
+# Scan shift on a netlist with one chain cut, which must fail
+scan-shift-case: $(CHECK_LAYOUT)
+	@mkdir -p build/scan_shift
+	@if scripts/scan_shift --layout $(CHECK_LAYOUT) --scan-def $(SCAN_DEF) --edit tests/cases/scan/cut_chain.sed \
+	    --out build/scan_shift/case > build/scan_shift/case.log 2>&1; then \
+	    echo "scan shift passed a cut chain, which it must not"; exit 1; \
+	else echo "scan shift failed a cut chain, as it must"; fi
+
+# Four-copy harness: abutment and flat timing of every interface bit at SS and FF
+# Before routing the router estimates the parasitics from the placement and the
+# clock is propagated once a tree exists.
+harness: $(CHECK_LAYOUT)
+	scripts/harness/run --layout $(CHECK_LAYOUT) --view $(PLACED_DEF) \
+	    --clock $(if $(filter 3_place.odb,$(notdir $(CHECK_LAYOUT))),ideal,propagated)
+
+# Harness on a shifted output pin and on a cut interface bit, each of which must fail
+harness-cases: $(CHECK_LAYOUT)
+	@mkdir -p build/harness/runs; status=0; \
+	for case in "--edit-view tests/cases/harness/shifted_output_pin.def.sed" \
+	            "--extra-sdc tests/cases/harness/false_path.sdc"; do \
+	    name=$$(basename $${case#* } | cut -d. -f1); \
+	    echo "Case $$case"; \
+	    if scripts/harness/run --layout $(CHECK_LAYOUT) --view $(PLACED_DEF) --corners SS \
+	        --clock $(if $(filter 3_place.odb,$(notdir $(CHECK_LAYOUT))),ideal,propagated) \
+	        --out build/harness/case_$$name $$case > build/harness/runs/case_$$name.log 2>&1; then \
+	        echo "  passed, which it must not"; status=1; \
+	    else grep -m 3 'FAIL' build/harness/runs/case_$$name.log | sed 's/^/  /'; fi; \
+	done; exit $$status
