@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/equivalence.mk
+include scripts/checks.mk
 
 # Sources and cells
 FLOW_HOME ?= /opt/orfs/flow
@@ -264,8 +265,12 @@ xcheck-case:
 # Own checks on deliberate faults
 check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case
 
+# Scan shift and harness on the placed design
+ci-layout-checks: ci-flow
+	$(MAKE) --no-print-directory scan-shift scan-shift-case harness harness-cases CHECK_LAYOUT=$(RESULTS)/3_place.odb
+
 # Everything that CI runs
-ci: function ci-flow equivalence early xcheck check-cases
+ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks
 	@echo "ci: all checks passed"
 
 FORCE:
