@@ -98,3 +98,7 @@ export HOLD_SLACK_MARGIN = 10
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global route
+# The stock global route stops on any overflow that its extra iterations leave.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_post_global.tcl

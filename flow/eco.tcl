@@ -26,10 +26,10 @@ proc eco_net_pins { block } {
 
 # Read the parasitics of each corner, from sign-off where a run gave them
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if { $spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef] } {
+if { $spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef] } {
   puts "eco: parasitics from $spef_dir"
-  read_spef -corner slow $spef_dir/slow.spef
-  read_spef -corner fast $spef_dir/fast.spef
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
 } else {
   puts "eco: parasitics extracted from the routed wires"
   define_process_corner -ext_model_index 0 X
