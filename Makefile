@@ -30,8 +30,8 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
-.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case
-.PHONY: grt grt-picture route final eco readme-picture
+.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case readme-picture
+.PHONY: grt grt-picture route final eco layout-picture signoff $(SIGNOFF_CHECKS) macro-power-case
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -163,7 +163,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # Scripted ECO on the routed database, rerun whenever its script changes
-ECO_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)/parasitics
+# ECO_SPEF_DIR may name the parasitics folder of a sign-off run on 6_final.def.
+# Without it the ECO extracts its own.
+ECO_SPEF_DIR ?=
 
 $(FLOW_DIR)/eco.sha256: FORCE
 	$(call hash_stamp,flow/eco.tcl)
@@ -181,6 +183,62 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco_gds.log
 
 eco: $(RESULTS)/7_eco.gds
+
+# Layout picture of the README, a generated file drawn by OpenROAD from the final DEF
+LAYOUT_PICTURE := doc/images/$(DESIGN_NAME).png
+
+$(LAYOUT_PICTURE): $(RESULTS)/7_eco.def
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
+	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
+
+layout-picture: $(LAYOUT_PICTURE)
+
+# Sign-off of the final layout, then the project's own checks on it
+# Every check runs, and the target fails if any of them failed. Misses listed
+# in signoff/pending leave the sign-off command at SIGNOFF OPEN, which passes.
+SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
+FINAL_DB := $(RESULTS)/7_eco.odb
+FINAL_DEF := $(RESULTS)/7_eco.def
+SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
+    signoff-scan signoff-harness
+
+signoff: eco
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
+	@echo "signoff: the sign-off command and every own check passed"
+
+signoff-run:
+	@mkdir -p $(PROJECT_ROOT)/build/signoff
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+
+signoff-floorplan:
+	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)
+
+signoff-placed:
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	    echo "Placed design checks of $(FINAL_DB) with $$sdc"; \
+	    CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(FINAL_DB) CHECK_SDC=$$sdc \
+	        $(router) flow/check_placed.tcl > $(FLOW_DIR)/check_final_$$(basename $$sdc .sdc).log 2>&1 || \
+	        { grep "^FAIL" $(FLOW_DIR)/check_final_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+
+signoff-clock:
+	@for corner in SS TT FF; do \
+	    CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	        CLOCK_REPORT=$(REPORTS)/clock_final_$$corner.tsv $(router) scripts/clock_tree_report.tcl \
+	        > $(FLOW_DIR)/clock_final_$$corner.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_final_$$corner.log; exit 1; }; \
+	    grep -E "insertion|PASS" $(FLOW_DIR)/clock_final_$$corner.log; \
+	done
+
+signoff-macro-power:
+	python3 scripts/macro_power.py $(SIGNOFF_OUT)/power/instances.tsv
+
+signoff-scan:
+	scripts/scan_shift --layout $(FINAL_DB) --scan-def $(RESULTS)/scan_chains.def --out $(PROJECT_ROOT)/build/scan_shift/final
+
+signoff-harness:
+	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
+	    --out $(PROJECT_ROOT)/build/harness/final
 
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
@@ -262,8 +320,14 @@ xcheck-case:
 	    echo "four-state check passed a floating scan_out, which it must not"; exit 1; \
 	else echo "four-state check failed a floating scan_out, as it must"; fi
 
+# Macro power check on a table with one macro clocked half the time, which must fail
+macro-power-case:
+	@if python3 scripts/macro_power.py tests/cases/macro_power/half_clocked_buffer.tsv > build/macro_power_case.log 2>&1; then \
+	    echo "macro power check passed a macro under its figure, which it must not"; exit 1; \
+	else grep "FAIL" build/macro_power_case.log; echo "macro power check failed a macro under its figure, as it must"; fi
+
 # Own checks on deliberate faults
-check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case
+check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case macro-power-case
 
 # Scan shift and harness on the placed design
 ci-layout-checks: ci-flow
