@@ -165,14 +165,14 @@ belongs to.
 The drain
 ---------
 
-When an occasion closes it waits for its drain. The drain starts in cycle
-*c* + 8, where *c* is the cycle in which the ``last`` beat was presented. If the
+When an occasion closes it waits for its drain. The drain starts in cycle *c* +
+8, where *c* is the cycle in which the ``last`` beat was presented. If the
 previous occasion's drain is still running in cycle *c* + 8, the drain starts in
-the cycle after that drain's last read instead. An occasion waits from cycle *c* + 1 to the cycle before its drain
-starts. A closing occasion is judged in the cycle after its ``last`` beat was
-presented, and one that closes while another occasion is waiting then is
-discarded: it has no drain and makes no reports,
-and the gap in occasion numbers shows the loss. Its beats were all dropped as
+the cycle after that drain's last read instead. An occasion waits from cycle *c*
++ 1 to the cycle before its drain starts. A closing occasion is judged in the
+cycle after its ``last`` beat was presented, and one that closes while another
+occasion is waiting then is discarded: it has no drain and makes no reports, and
+the gap in occasion numbers shows the loss. Its beats were all dropped as
 overrun anyway. A restart that the discarded occasion took is not lost: it is
 passed on to the next occasion that opens.
 
