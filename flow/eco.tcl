@@ -25,6 +25,7 @@ proc eco_net_pins { block } {
 }
 
 # Read the parasitics of each corner, from sign-off where a run gave them
+define_process_corner -ext_model_index 0 X
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if { $spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef] } {
   puts "eco: parasitics from $spef_dir"
@@ -32,8 +33,9 @@ if { $spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_di
   read_spef -corner fast $spef_dir/FF.spef
 } else {
   puts "eco: parasitics extracted from the routed wires"
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/7_eco_before.spef
+  read_spef $::env(RESULTS_DIR)/7_eco_before.spef
 }
 
 # Report what is left to repair
@@ -88,8 +90,9 @@ write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_mast
 write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
 
 # Report the result on freshly extracted wires
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+read_spef $::env(RESULTS_DIR)/7_eco.spef
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
