@@ -31,7 +31,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
 .PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case readme-picture
-.PHONY: grt grt-picture route final eco layout-picture signoff $(SIGNOFF_CHECKS) macro-power-case
+.PHONY: grt grt-picture route final eco layout-picture signoff $(SIGNOFF_CHECKS) macro-power-case views
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -239,6 +239,22 @@ signoff-scan:
 signoff-harness:
 	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
 	    --out $(PROJECT_ROOT)/build/harness/final
+
+# Hand-off views from the final layout, each corner in a session of its own
+VIEWS_DIR := $(PROJECT_ROOT)/build/views
+
+views: $(RESULTS)/7_eco.gds
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        DESIGN_NAME=$(DESIGN_NAME) PROJECT_ROOT=$(PROJECT_ROOT) $(router) flow/views.tcl \
+	        > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	VIEW_MODE=shift VIEW_CORNER=SS VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    DESIGN_NAME=$(DESIGN_NAME) PROJECT_ROOT=$(PROJECT_ROOT) $(router) flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1
+	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	@ls $(VIEWS_DIR)
 
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }

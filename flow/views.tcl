@@ -1,0 +1,93 @@
+# Hand-off views of one corner
+
+set corner $::env(VIEW_CORNER)
+if { $corner ni {SS TT FF} } {
+  error "views: VIEW_CORNER must be SS, TT or FF, not $corner"
+}
+set platform $::env(PLATFORM_DIR)
+set out $::env(VIEW_DIR)
+set name $::env(DESIGN_NAME)
+file mkdir $out
+puts "views: $::env(VIEW_DB) at $corner into $out"
+
+# Read this corner's cells and the SRAM views
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram7_256x256 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(VIEW_DB)
+
+# Read the mode's constraints against the built tree, without the clock driver
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set ::env(SDC_TIMING_VIEW) 1
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $out/${name}_$mode.sdc
+if { $mode ne "func" } {
+  puts "views: $mode constraints written"
+  exit
+}
+
+# Extract the routed wires, and time with them through their SPEF
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/${name}_$corner.spef
+read_spef $out/${name}_$corner.spef
+
+# Write the timing model with the port clock latencies, and no source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+
+# Write the corner-free views once, from the slow session
+if { $corner eq "SS" } {
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(FILLER|DECAP|TAPCELL)} $master] && $master ni $physical } {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $out/$name.v
+  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+  # List every signal pin with its edge, layer and offset along the edge
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set table [open $out/${name}_pins.tsv w]
+  puts $table "pin\tdirection\tedge\tlayer\toffset_um\tx_um\ty_um"
+  foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$term getName] $term}]] {
+    set term [lindex $bterm 1]
+    if { [$term getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [lindex [$term getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if { [$box xMin] <= [$die xMin] } {
+      set edge west
+      set offset $y
+    } elseif { [$box xMax] >= [$die xMax] } {
+      set edge east
+      set offset $y
+    } elseif { [$box yMin] <= [$die yMin] } {
+      set edge south
+      set offset $x
+    } else {
+      set edge north
+      set offset $x
+    }
+    puts $table [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f" [$term getName] [string tolower [$term getIoType]] \
+      $edge [[$box getTechLayer] getName] $offset $x $y]
+  }
+  close $table
+}
+puts "views: $corner written"
