@@ -200,6 +200,7 @@ layout-picture: $(LAYOUT_PICTURE)
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
 FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
     signoff-scan signoff-harness
 
@@ -209,7 +210,7 @@ signoff: eco
 
 signoff-run:
 	@mkdir -p $(PROJECT_ROOT)/build/signoff
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 
 signoff-floorplan:
 	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)

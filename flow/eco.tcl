@@ -97,3 +97,8 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Report hold at FF on the port paths, which must keep 6 ps beyond the uncertainty
+puts "eco: port paths at FF"
+report_checks -path_delay min -corner fast -from [all_inputs -no_clocks] -format end -group_path_count 3
+report_checks -path_delay min -corner fast -to [all_outputs] -format end -group_path_count 3

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kumquat_bsel.v"
-def = "build/flow/results/asap7/kumquat_bsel/base/6_final.def"
-gds = "build/flow/results/asap7/kumquat_bsel/base/6_final.gds"
+def = "build/flow/results/asap7/kumquat_bsel/base/7_eco.def"
+gds = "build/flow/results/asap7/kumquat_bsel/base/7_eco.gds"
 
 [[mode]]
 name = "func"
