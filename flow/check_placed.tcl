@@ -139,7 +139,7 @@ set fast_registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     incr cells
     if {[string match *_SL $name]} {
         incr slvt
