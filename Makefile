@@ -323,10 +323,10 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 # CI: synthesis, the flow through placement, and the checks of the placed design
 ci-flow: check-placed check-floorplan placed-def
 
-# Function checks of the sign-off command: lock, design, bench and mutants
+# Function checks of the sign-off command: lock, design, bench, mutants and coverage
 FUNCTION_OUT := $(PROJECT_ROOT)/build/signoff/function
 function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants -j 4 --out $(FUNCTION_OUT)
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4 --out $(FUNCTION_OUT)
 
 # Four-state check of the control outputs after reset, and its failing case
 xcheck:
