@@ -549,6 +549,10 @@ estimates from those unit counts.
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. At freeze the core outline joins the locked
-limits and coverage joins CI, and the trial clock tree must have settled its
-budget first.
+The RTL is frozen at commit ``8412c9f``, the last change to ``rtl/``. The
+trial clock tree had settled its budget on that RTL (270 ps insertion and 19 ps
+skew at SS), the first routed layout met setup and hold in both modes, and
+the testbench covers all of its lines and branches, so coverage now runs in CI
+with the other function checks. From here on a change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and its run record
+names that reason.
