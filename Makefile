@@ -189,7 +189,7 @@ LAYOUT_PICTURE := doc/images/$(DESIGN_NAME).png
 
 $(LAYOUT_PICTURE): $(RESULTS)/7_eco.def
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
-	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
 
 layout-picture: $(LAYOUT_PICTURE)
