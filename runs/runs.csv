@@ -11,3 +11,8 @@ cts-macro-buffer,clock tree,16.4,0.0,8.6,not run,not run,6335,40195,cts-trial.rs
 scan-shift-cts,clock tree (scan shift),not timed,not timed,not timed,not run,not run,not measured,42931,scan-shift-cts.rst
 harness-flat-placed,detailed placement (four-copy harness),612.7,0.0,42.9,not run,not run,not measured,156040,harness-flat-cts.rst
 harness-flat-cts,clock tree (four-copy harness),521.4,0.0,53.8,not run,not run,not measured,173960,harness-flat-cts.rst
+cts-two-corners,clock tree,2.0,0.0,10.0,not run,not run,6399,39327,signoff-first.rst
+grt-first,global route,14.7,0.0,10.0,0,not run,6899,45152,signoff-first.rst
+route-first,detailed route (sign-off),27.5,0.0,5.3,0,0,6759,45152,signoff-first.rst
+eco-first,ECO (sign-off),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
+signoff-make,whole sign-off (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
