@@ -31,7 +31,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
 .PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case readme-picture
-.PHONY: grt grt-picture route final eco layout-picture signoff $(SIGNOFF_CHECKS) macro-power-case views
+.PHONY: grt grt-picture route final eco layout-picture signoff $(SIGNOFF_CHECKS) macro-power-case views model-agreement
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -256,6 +256,12 @@ views: $(RESULTS)/7_eco.gds
 	    DESIGN_NAME=$(DESIGN_NAME) PROJECT_ROOT=$(PROJECT_ROOT) $(router) flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1
 	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	@ls $(VIEWS_DIR)
+
+# Agreement of the SS and FF timing views with flat timing of the four-copy harness
+model-agreement: views
+	scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
+	    --models "SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib FF=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib" \
+	    --out $(PROJECT_ROOT)/build/harness/models
 
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }

@@ -38,8 +38,8 @@ if { $mode ne "func" } {
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${name}_$corner.spef
-read_spef $out/${name}_$corner.spef
+write_spef $out/$name.spef
+read_spef $out/$name.spef
 
 # Write the timing model with the port clock latencies, and no source latency
 set_clock_latency -source 0 [all_clocks]
