@@ -109,6 +109,13 @@ hold buffers, destroyed the wires of the 3,254 nets whose pins changed or
 moved, and routed them again to no violation. It then filled the rows and
 connected the supplies again. The ECO stage takes about 40 seconds.
 
+The ECO can read sign-off's parasitics instead (``ECO_SPEF_DIR``, for a run on
+``6_final.def``). On a copy of the flow with those of the first sign-off it
+read setup at +27.5 ps and hold at +5.9 ps before repair, within 0.6 ps of
+sign-off's own figures, and repaired hold with 1,172 buffers and 3,977
+rerouted nets, again to no routing violation. The default extracts, because
+``make signoff`` has no earlier sign-off run to read.
+
 ``signoff run ... --only placement,grid,routing,parasitics,electrical,slack,clocks,power,ir
 --out build/signoff/eco1`` on ``7_eco.def`` passed all nine groups.
 
