@@ -31,7 +31,8 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
 .PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case readme-picture
-.PHONY: grt grt-picture route final eco layout-picture signoff $(SIGNOFF_CHECKS) macro-power-case views model-agreement
+.PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
+        signoff-clock signoff-macro-power signoff-scan signoff-harness macro-power-case views model-agreement
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
