@@ -242,7 +242,7 @@ signoff-harness:
 	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
 	    --out $(PROJECT_ROOT)/build/harness/final
 
-# Hand-off views from the final layout, each corner in a session of its own
+# Hand-off views from the final layout, each corner in a run of its own
 VIEWS_DIR := $(PROJECT_ROOT)/build/views
 
 views: $(RESULTS)/7_eco.gds

@@ -45,7 +45,7 @@ read_spef $out/$name.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 
-# Write the corner-free views once, from the slow session
+# Write the corner-free views once, from the slow corner
 if { $corner eq "SS" } {
   set physical {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -3,7 +3,7 @@ Hand-off views and model agreement
 
 ``make views`` wrote the hand-off views of the signed-off ECO layout
 (``7_eco``) into ``build/views`` in 16 s: Liberty at SS, TT and FF, each from
-a session with only that corner loaded and the constraints read with
+a run of the router with only that corner loaded and the constraints read with
 ``SDC_TIMING_VIEW`` set, so that the clock port has no driving cell. It also
 wrote the LEF abstract (105.948 x 370.818 um, 1,225 pins), the netlist without
 fill and taps, one SPEF (ASAP7 has one set of RC rules), the SDC of both
@@ -52,7 +52,7 @@ slow. The bits that miss are those with the longest clock-to-output paths.
 A fix must let the top derate the views' clock-to-output arcs once, for
 example by giving the views' own cell a derate of 1.0 in the harness
 constraints, or by writing the delay arcs and the check arcs from separate
-sessions. Neither was tried.
+runs. Neither was tried.
 
 Not checked
 -----------
