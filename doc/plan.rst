@@ -413,9 +413,10 @@ The IR-drop run feeds the grid at the points where the chip's M8 crosses the M7
 straps. The M8 pitch is the chip's, and the sign-off configuration states the
 one assumed until the chip integrator confirms it.
 
-The block's drop and the chip's drop add. The block takes the whole 3 % as its
-own bound, from its M7 pins to every cell and macro supply pin. The chip's M8, M9
-and bump drop must be budgeted by the chip integrator on top of it.
+The block's drop and the chip's drop add, so the 3 % is shared out. The block
+takes 1 % as its own bound, from its M7 pins to every cell and macro supply
+pin, and the sign-off configuration tightens the limit to that. The other 2 %
+is left to the chip's M8, M9 and bumps.
 
 Sign-off counts each macro's Liberty power at the workload plus the
 ``power.macro_mw`` setting of the project's configuration. That setting is chosen
@@ -530,18 +531,18 @@ Measured
 Figure                              Value                          Run
 =================================== ============================== =====================
 synthesized cells                   35,730 (7,463 flip-flops)      place-u87-repair
-placed cells                        38,967 besides 4,802 taps      make ci-flow
+placed cells, placement             38,967 besides 4,802 taps      make ci-flow
+placed cells, routed and ECO        46,199 besides 4,802 taps      signoff-first
 ``LANES`` from trial synthesis      8                              place-u87-repair
 placed WNS at SS                    +48.4 ps, ideal clocks         make ci-flow
 =================================== ============================== =====================
 
-Eight lanes were kept. At eight lanes 38,967 cells are placed before the clock
-tree, and the trial tree brought that to 40,195 with its hold buffers, so
-routing repair and the final hold fixes are expected to land near the planned
-50,000. Sixteen lanes would add about 8,800 cells by the unit counts of the
-first synthesis (eight more lanes at 889 cells each and a second search at
-2,369), which overshoots by more than eight lanes falls short, and four lanes
-would fall further short. Only eight lanes were built, because the correlation
+Eight lanes were kept. The routed layout at eight lanes holds 46,199 placed
+cells besides 4,802 taps (49,954 with them), against the planned 50,000.
+Sixteen lanes would add about 9,500 cells by the unit counts of the first
+synthesis (eight more lanes at 889 cells each and a second search at 2,369),
+and four lanes would remove about 3,600 lanes' and half a search's worth. Both
+land further from 50,000. Only eight lanes were built, because the correlation
 array's interface carries one beam a cycle, so the other two counts are
 estimates from those unit counts.
 
