@@ -541,8 +541,8 @@ Eight lanes were kept. The routed layout at eight lanes holds 46,199 placed
 cells besides 4,802 taps (49,954 with them), against the planned 50,000.
 Sixteen lanes would add about 9,500 cells by the unit counts of the first
 synthesis (eight more lanes at 889 cells each and a second search at 2,369),
-and four lanes would remove about 3,600 lanes' and half a search's worth. Both
-land further from 50,000. Only eight lanes were built, because the correlation
+and four lanes would remove about 4,700 (four lanes and half of the search).
+Both land further from 50,000. Only eight lanes were built, because the correlation
 array's interface carries one beam a cycle, so the other two counts are
 estimates from those unit counts.
 
