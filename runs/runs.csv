@@ -17,3 +17,4 @@ route-first,detailed route (sign-off),27.5,0.0,5.3,0,0,6759,45152,signoff-first.
 eco-first,ECO (sign-off),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
 signoff-make,whole sign-off (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
 views-first,hand-off views (model agreement),not timed,not timed,not timed,not run,not run,6810,46199,views-first.rst
+signoff-clean,whole sign-off from a fresh clone (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst

@@ -162,7 +162,15 @@ four-copy harness. Every one passed (``signoff/reports/final.txt``)::
     signoff: the sign-off command and every own check passed
 
 The run wrote its main figures to ``runs/signoff.csv``, against which later
-runs are held. Nothing is pending, so ``signoff/pending`` is not needed.
+runs are held. No sign-off check is pending.
+
+``make signoff`` in a fresh clone of commit ``959fb20``, with an empty build
+folder, then rebuilt everything from synthesis to the ECO GDS and gave the
+same figures, so the record check passed as well::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kumquat_bsel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: the sign-off command and every own check passed
 
 Failing cases
 -------------
@@ -181,7 +189,8 @@ On eight threads, the floorplan through the ECO GDS took 1 min 25 s, and no
 stage needed more than 1.4 GB. Detailed routing took 7 s. The whole first
 sign-off took 19 min 9 s with at most 8.3 GB in one process, the nine
 groups on the ECO layout took 10 min 43 s, and ``make signoff`` took 17 min
-29 s, own checks included.
+29 s, own checks included. From a fresh clone, synthesis, the flow, the
+sign-off and the own checks took 21 min 42 s.
 
 Not checked
 -----------
