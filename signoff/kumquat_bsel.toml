@@ -91,3 +91,8 @@ sources.VSS = [
     ["M7", 5.080, 345.0], ["M7", 15.880, 345.0], ["M7", 26.680, 345.0], ["M7", 37.480, 345.0], ["M7", 48.280, 345.0], ["M7", 59.080, 345.0], ["M7", 69.880, 345.0], ["M7", 80.680, 345.0], ["M7", 91.480, 345.0], ["M7", 102.280, 345.0],
     ["M7", 5.080, 360.0], ["M7", 15.880, 360.0], ["M7", 26.680, 360.0], ["M7", 37.480, 360.0], ["M7", 48.280, 360.0], ["M7", 59.080, 360.0], ["M7", 69.880, 360.0], ["M7", 80.680, 360.0], ["M7", 91.480, 360.0], ["M7", 102.280, 360.0],
 ]
+
+# The block's share of the 3 % static drop, because the chip's drop adds to it
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
