@@ -30,7 +30,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
-.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case readme-picture
+.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
         signoff-clock signoff-macro-power signoff-scan signoff-harness macro-power-case views model-agreement
 all: place
@@ -362,9 +362,3 @@ ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks
 	@echo "ci: all checks passed"
 
 FORCE:
-
-# Small picture of the placed block for the README
-readme-picture: $(RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
-	    PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=doc/images/kumquat_bsel_placed.png PICTURE_RESOLUTION=0.6 \
-	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl

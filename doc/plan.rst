@@ -415,7 +415,7 @@ one assumed until the chip integrator confirms it.
 
 The block's drop and the chip's drop add, so the 3 % is shared out. The block
 takes 1 % as its own bound, from its M7 pins to every cell and macro supply
-pin, and the sign-off configuration tightens the limit to that. The other 2 %
+pin, and a goal of the sign-off configuration holds it to that. The other 2 %
 is left to the chip's M8, M9 and bumps.
 
 Sign-off counts each macro's Liberty power at the workload plus the
