@@ -45,6 +45,11 @@ if { !$model } {
   for {set copy 0} {$copy < $copies} {incr copy} {
     read_spef -path u_copy$copy [lindex $spefs $copy]
   }
+
+  # Replace the nets that cross a copy's edge with their joined wires
+  # Read per copy, such a net keeps only its capacitance beyond the copy that
+  # drives it, and the wire delay into the far copy's input is lost.
+  read_spef $::env(HARNESS_JOINS)
   puts "harness timing: parasitics read for $copies copies"
 }
 
