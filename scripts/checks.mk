@@ -1,6 +1,6 @@
 # Scan shift simulation and the four-copy harness
 
-.PHONY: scan-shift scan-shift-case harness harness-cases
+.PHONY: scan-shift scan-shift-case harness harness-cases harness-final model-agreement-case
 
 # Layout the scan shift and the harness read: the clock tree now, the final database once routed
 CHECK_LAYOUT ?= $(RESULTS)/4_cts.odb
@@ -38,3 +38,21 @@ harness-cases: $(CHECK_LAYOUT)
 	        echo "  passed, which it must not"; status=1; \
 	    else grep -m 3 'FAIL' build/harness/runs/case_$$name.log | sed 's/^/  /'; fi; \
 	done; exit $$status
+
+# Four-copy harness on the routed netlist and its extracted wires, flat at every corner
+harness-final: views
+	scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
+	    --corners "SS TT FF" --out build/harness/routed
+
+# Model comparison with one clock-to-output arc 20 ps late, which must fail
+model-agreement-case:
+	@mkdir -p build/harness/runs
+	@if scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+	    --view $(FINAL_DEF) --corners SS --models SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib \
+	    --edit-model tests/cases/harness/late_output_arc.tsv --out build/harness/case_late_output_arc \
+	    > build/harness/runs/case_late_output_arc.log 2>&1; then \
+	    echo "model comparison passed a late arc, which it must not"; exit 1; fi
+	@grep -q "^model comparison: FAIL at SS" build/harness/runs/case_late_output_arc.log || \
+	    { echo "model comparison did not run on the late arc"; tail -5 build/harness/runs/case_late_output_arc.log; exit 1; }
+	@grep -E "^arc shift|513\)|^model comparison: FAIL" build/harness/runs/case_late_output_arc.log | sed 's/^/  /'
+	@echo "model comparison failed the late arc, as it must"
