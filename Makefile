@@ -203,7 +203,7 @@ FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
-    signoff-scan signoff-harness
+    signoff-scan signoff-harness model-agreement
 
 signoff: eco
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
@@ -242,26 +242,27 @@ signoff-harness:
 	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
 	    --out $(PROJECT_ROOT)/build/harness/final
 
-# Hand-off views from the final layout, each corner in a run of its own
+# Hand-off views from the final layout, each corner in a run of its own on four threads
 VIEWS_DIR := $(PROJECT_ROOT)/build/views
+VIEW_ENV = VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
+    PROJECT_ROOT=$(PROJECT_ROOT) THREADS=4
 
 views: $(RESULTS)/7_eco.gds
 	@mkdir -p $(VIEWS_DIR)
 	@for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	        DESIGN_NAME=$(DESIGN_NAME) PROJECT_ROOT=$(PROJECT_ROOT) $(router) flow/views.tcl \
+	    VIEW_CORNER=$$corner $(VIEW_ENV) tools/router.sh flow/views.tcl \
 	        > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	    grep "^views:" $(VIEWS_DIR)/views_$$corner.log; \
 	done
-	VIEW_MODE=shift VIEW_CORNER=SS VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    DESIGN_NAME=$(DESIGN_NAME) PROJECT_ROOT=$(PROJECT_ROOT) $(router) flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1
+	VIEW_MODE=shift VIEW_CORNER=SS $(VIEW_ENV) tools/router.sh flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1
 	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/scan_chains.def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
 	@ls $(VIEWS_DIR)
 
-# Agreement of the SS and FF timing views with flat timing of the four-copy harness
+# Agreement of the SS, TT and FF timing views with flat timing of the four-copy harness
 model-agreement: views
 	scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
-	    --models "SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib FF=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib" \
+	    --corners "SS TT FF" --models "$(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)" \
 	    --out $(PROJECT_ROOT)/build/harness/models
 
 placed-def: $(RESULTS)/3_place.odb

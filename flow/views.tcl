@@ -42,6 +42,8 @@ write_spef $out/$name.spef
 read_spef $out/$name.spef
 
 # Write the timing model with the port clock latencies, and no source latency
+# Delay arcs come out without the derates and check arcs with them. A top that
+# derates cell delays, as the harness does, counts the 5 % once.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 

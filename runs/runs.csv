@@ -18,3 +18,4 @@ eco-first,ECO (sign-off),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
 signoff-make,whole sign-off (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
 views-first,hand-off views (model agreement),not timed,not timed,not timed,not run,not run,6810,46199,views-first.rst
 signoff-clean,whole sign-off from a fresh clone (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
+models-agreement,hand-off views (model agreement within 1.75 ps),not timed,not timed,not timed,not run,not run,6810,46199,models-agreement.rst
