@@ -60,3 +60,11 @@ Not checked
 The TT view was written but is not compared, since the harness times SS and
 FF. The views rest on the SRAMs' typical models, so paths through an SRAM are
 estimates. The LEF abstract was not placed in a top.
+
+Later finding
+-------------
+
+The diagnosis above was wrong. The views apply the 5 % once, and the misses
+came from the flat harness, which lost the wire resistance of every net that
+crosses a copy's edge. ``runs/models-agreement.rst`` gives the cause and the
+fix, after which every bit agrees within 1.75 ps.
