@@ -392,6 +392,17 @@ FF by the project's clock tree report, since sign-off's own figures count only
 registers (DR-11). A trial tree on the first floorplan settles this budget before
 RTL freeze.
 
+The trial tree settled the budget differently from the plan. The tree builder,
+with LVT buffers and clock wires priced as M5, reached the farthest sinks in
+270 ps at SS without a trunk of its own, and each SRAM got a leaf buffer of its
+own beside its clock pin, which kept the macros inside the register spread.
+That tree was signed off: 276 ps insertion and 32 ps skew at SS on the final
+layout. The trunk of the plan was built afterwards in a trial on the same
+placement. It met every limit, but skew rose by 6 to 12 ps and FF hold fell
+from 13.1 to 7.8 ps, so the signed-off tree was kept. Note that the kit's M6 and
+M7 have no width of twice the minimum, so a trunk rule there must be stated as
+0.16 um wide with 0.072 um spacing (``runs/clock-trunk.rst``).
+
 
 Power grid
 ----------
