@@ -192,6 +192,20 @@ groups on the ECO layout took 10 min 43 s, and ``make signoff`` took 17 min
 29 s, own checks included. From a fresh clone, synthesis, the flow, the
 sign-off and the own checks took 21 min 42 s.
 
+Clean checkout of 3f099cd
+-------------------------
+
+After the model agreement joined ``make signoff``, the same target ran again
+on a clean checkout of commit ``3f099cd`` and rebuilt the layout from
+synthesis. It gave the same figures and passed, with the record check as
+well (``signoff/reports/final.txt``)::
+
+    SIGNOFF PASS kumquat_bsel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    model comparison: PASS at FF, every bit within 10.0 ps
+    signoff: the sign-off command and every own check passed
+
+It took 21 min 57 s on eight threads.
+
 Not checked
 -----------
 
