@@ -30,7 +30,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
-.PHONY: ci function xcheck xcheck-case check-cases clock-report clock-report-case
+.PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
         signoff-clock signoff-macro-power signoff-scan signoff-harness macro-power-case views model-agreement
 all: place
@@ -358,8 +358,17 @@ check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-c
 ci-layout-checks: ci-flow
 	$(MAKE) --no-print-directory scan-shift scan-shift-case harness harness-cases CHECK_LAYOUT=$(RESULTS)/3_place.odb
 
+# Unit benches of the two halves of the RTL, and the correlation bench's fault patches
+unit:
+	tests/unit/run_front_half.sh
+	tests/unit/run_correlation_array.sh
+	@for case in tests/cases/correlation_*.diff; do \
+	    if tests/unit/run_correlation_array.sh --expect-fail $$case > build/unit_case.log 2>&1; then \
+	        echo "correlation bench caught $$case"; else echo "correlation bench missed $$case"; exit 1; fi; \
+	done
+
 # Everything that CI runs
-ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks
+ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit
 	@echo "ci: all checks passed"
 
 FORCE:
