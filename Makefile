@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/strip.mk
 
 # Sources and cells
 FLOW_HOME ?= /opt/orfs/flow
