@@ -1,9 +1,14 @@
 # Four-copy strip from the hand-off views
 
-.PHONY: strip
+.PHONY: strip strip-cases
 
 STRIP_DIR = $(PROJECT_ROOT)/build/strip
+STRIP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME)
 
 # Place, check, stream and time four abutted copies from the views alone
 strip:
-	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) scripts/strip/run --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --out $(STRIP_DIR)
+	$(STRIP_ENV) scripts/strip/run --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --out $(STRIP_DIR)
+
+# Strip checks on a moved output pin, a copy one site off and a wider outline, each of which must fail
+strip-cases:
+	$(STRIP_ENV) scripts/strip/cases --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --out $(PROJECT_ROOT)/build/strip_cases
