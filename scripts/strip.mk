@@ -9,6 +9,6 @@ STRIP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME)
 strip:
 	$(STRIP_ENV) scripts/strip/run --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --out $(STRIP_DIR)
 
-# Strip checks on a moved output pin, a copy one site off and a wider outline, each of which must fail
+# Strip checks on a moved output pin, a supply strap at the seam, a copy one site off and a wider outline, each of which must fail
 strip-cases:
 	$(STRIP_ENV) scripts/strip/cases --views $(VIEWS_DIR) --platform $(PLATFORM_DIR) --out $(PROJECT_ROOT)/build/strip_cases

@@ -253,13 +253,24 @@ def check_seams(pins, obstructions, components, size, table):
             print(f"strip seam pins: seam {seam} at x = {um(line)} um, {bus}_out to {bus}_in, {met} of {len(outputs)} pairs meet")
 
         # Keep every other shape off the seam line
+        # An obstruction that meets the seam only within a matched pin on its
+        # layer is that pin's own metal, as an abstract with exact edge shapes
+        # writes it.
+        pin_metal = defaultdict(list)
+        for copy, pin_name in matched:
+            component = west_copy if copy == seam else east_copy
+            for layer, rect in pins[pin_name]["shapes"]:
+                pin_metal[(copy, layer)].append(placed(rect, component, size))
         touching = defaultdict(list)
         for copy, component, side in ((seam, west_copy, "west"), (seam + 1, east_copy, "east")):
             shapes = [(f"{'supply' if pin['use'] in ('POWER', 'GROUND') else 'signal'} pin {name}", layer, rect, name)
                       for name, pin in pins.items() for layer, rect in pin["shapes"]]
             shapes += [("OBS", layer, rect, None) for layer, rect in obstructions]
             for kind, layer, rect, name in shapes:
-                x1, _, x2, _ = placed(rect, component, size)
+                x1, y1, x2, y2 = placed(rect, component, size)
+                on_seam = (x2 == line) if side == "west" else (x1 == line)
+                if kind == "OBS" and on_seam and any(pin[1] <= y1 and y2 <= pin[3] for pin in pin_metal[(copy, layer)]):
+                    continue
                 if side == "west":
                     reaches = x2 > line or (x2 == line and (copy, name) not in matched)
                 else:
