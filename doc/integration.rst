@@ -94,3 +94,107 @@ Reset
 and may come from the chip reset tree with 497 ps of input delay. A copy in
 reset keeps passing both chains, so one copy can be reset while the others
 run.
+
+Building the strip
+------------------
+
+``make strip`` builds the four copies as one abutted strip in ``build/strip``
+from the hand-off views, checks it, and fails if any check fails. It reads the
+views from ``build/views``, or from the folder that you give as
+``VIEWS_DIR``. Of the PDK it reads only the technology LEF, the KLayout layer
+map and the cell Liberty files of each corner. It reads no DEF, database or
+netlist of the block, so it sees what you will see.
+
+The strip's netlist, ``kumquat_strip``, is written from the pin order. Copy N
+is ``u_copyN`` with ``inst_id`` tied to N. The scan chains are not joined
+between copies, so each copy keeps its own sixteen chains.
+
+===================== ===== ===================================================
+Strip port            Width Connection
+===================== ===== ===================================================
+clk, rst_n, scan_en   1     all four copies
+chain_in              528   copy 0
+result_in             65    copy 0
+chain_out             528   copy 3
+result_out            65    copy 3
+scan_in, scan_out     64    bits 16N+15 to 16N go to copy N
+===================== ===== ===================================================
+
+The router reads the technology LEF and the abstract, sets a die of four block
+widths by one block height (423.792 x 370.818 um), places the copies fixed and
+unrotated at x = N x 105.948 um, y = 0, joins their supply pins, puts each strip
+port on the copy pins that it reaches and writes ``kumquat_strip.def``. The
+block's GDS is then placed four times at the same offsets in
+``kumquat_strip.gds``, under the top cell ``kumquat_strip``.
+
+Each check prints PASS or FAIL lines, and a check that can't read its input
+fails.
+
+================ ==============================================================
+Check            Passes when
+================ ==============================================================
+placement        the die is exactly four blocks wide, and every copy is fixed,
+                 R0, at its offset, on the manufacturing grid, inside the die
+                 and clear of the others
+seam pins        every ``chain_out`` and ``result_out`` pin of copy N meets the
+                 matching input pin of copy N + 1 at the seam, on the same
+                 layer, with the same y extent and width
+seam clearance   nothing else of either copy (signal or supply pin, or
+                 obstruction) reaches the seam, except obstruction that meets
+                 it within a matched pin on the same layer
+pin order        every signal pin agrees between the pin order and the abstract
+                 in direction, edge, layer and offset, and neither lists a pin
+                 that the other lacks
+gds outline      the bounding box of the block's GDS cell and its DIEAREA
+                 shape (layer 235/0) equal the abstract's size
+gds pins, labels every pin shape of the abstract is drawn on its layer's pin
+                 datatype (251) with a label of the pin's name on it (datatype
+                 2), and no other pin shape or label exists
+gds edges        the only drawn metal at the block's west and east edges is the
+                 metal of the chain and result pins
+gds              the strip GDS holds the block four times, R0, at its offsets
+timing           every interface path is constrained at SS, TT and FF, starts
+                 in the expected copy and has no negative slack
+================ ==============================================================
+
+Layer numbers are taken from the PDK's KLayout technology when the check runs.
+Note that the block's GDS holds its pins on datatype 251, as that layer map
+says, and nothing on datatype 16.
+
+``make strip-cases`` runs the checks on four deliberate faults, and fails if
+any of them passes: ``chain_out[0]`` moved one M4 track, a VDD strap drawn to
+the east edge, copy 1 placed one site east, and a block outline one site
+wider. The faults are made from the views when the target runs.
+
+Strip timing
+~~~~~~~~~~~~
+
+Each corner is timed in a router session of its own, with the block's Liberty
+view and the cell libraries of that corner only, because with several corners
+loaded the fast view takes slow delays. The constraints are those of the
+four-copy harness, with one difference. The harness refers its port budgets to
+the mean clock arrival at the block's registers, but a timing model has no
+registers, so those budgets would fall to the ideal clock edge at the strip's
+ports and miss hold by the clock latency inside the copy. The strip's port
+budgets are therefore shifted by the clock latency that the model gives its
+``clk`` pin (its early latency on the early side of a check and its late
+latency on the late side).
+
+A corner has 3,033 paths: 3 x (528 + 65) across the seams, the 593 inputs of
+copy 0, the 593 outputs of copy 3, ``rst_n`` into each copy and the 64 scan
+inputs. ``scan_en`` is held low by case analysis, ``scan_out`` is constant in
+the functional mode, so the model has no arc to it, and ``inst_id`` is tied.
+These are not timed. Every path is listed in ``interface_paths.tsv``, and
+``summary.tsv`` gives the worst setup and hold slack of each group at each
+corner.
+
+Abstract obstructions
+~~~~~~~~~~~~~~~~~~~~~
+
+The seam clearance fails on the abstract that ``make views`` writes, because
+its obstructions cover the whole outline on M1 to M7 and on the Vt layers and
+so touch every seam. The block's GDS has no metal at the west and east edges
+but the pins, so the layout itself abuts cleanly. An abstract that keeps the
+exact shapes within 2 um of the edges and closes the rest passes every check
+of the strip. Until the views are written that way, expect your router to see
+the copies' obstructions meet at each seam.
