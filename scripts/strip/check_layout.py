@@ -26,14 +26,13 @@ def nanometres(text, line):
     return round(value)
 
 
-def read_tech_lef(path):
+def read_grid(path):
     with open(path) as stream:
         text = stream.read()
     grid = re.search(r"^\s*MANUFACTURINGGRID\s+([\d.]+)\s*;", text, re.M)
     if grid is None:
         raise Unparsed("no MANUFACTURINGGRID")
-    layers = dict(re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", text, re.M))
-    return nanometres(grid.group(1), 0), layers
+    return nanometres(grid.group(1), 0)
 
 
 def read_block_lef(path):
@@ -373,7 +372,7 @@ def main():
 
     # Read the views
     try:
-        grid, _ = read_tech_lef(options.tech_lef)
+        grid = read_grid(options.tech_lef)
         size, pins, obstructions = read_block_lef(options.lef)
         die, components = read_def(options.def_file)
     except (OSError, Unparsed, IndexError) as error:

@@ -124,7 +124,7 @@ def main():
             stream.write("\t".join(str(value) for value in row) + "\n")
     for port, reason in UNTIMED.items():
         print(f"strip timing: {port} not timed, {reason}")
-    seams = sum(len(rows_) for rows_ in [[row for row in rows if row["group"] == "seam"]])
+    seams = sum(1 for row in rows if row["group"] == "seam")
     if faults:
         print(f"strip timing: FAIL, {faults} groups of paths fail")
         return 1
