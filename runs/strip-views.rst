@@ -1,7 +1,7 @@
 Four-copy strip from the hand-off views
 =======================================
 
-``make strip`` and ``make strip-cases`` ran at commit 051b0e6 on the views of
+``make strip`` and ``make strip-cases`` ran at commit e602c36 on the views of
 the signed-off ECO layout, the same files that ``make views`` had written into
 ``build/views`` at that time (their SHA-256 sums stand in
 ``build/strip/views.sha256``). The strip was placed, streamed and timed from
