@@ -51,6 +51,8 @@
       "+test=incomplete",
       "+test=overrun",
       "+test=pending",
+      "+test=context",
+      "+test=pulse",
       "+test=saturate",
       "+test=random +seed=1",
       "+test=random +seed=2"
