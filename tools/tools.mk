@@ -15,3 +15,6 @@ SYNTH_SETUP_UNCERTAINTY := 87
 # Stock flow stages and stand-alone layout sessions on the router
 FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE)
 router = $(ROUTER_EXE) -no_splash -threads $(THREADS) -exit
+
+# Abstract of the hand-off views, with the router's edge detail
+VIEW_ABSTRACT_HOOK = $(PROJECT_ROOT)/tools/abstract_lef.tcl
