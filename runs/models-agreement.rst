@@ -99,8 +99,82 @@ hold at FF.
 Not checked
 -----------
 
-The residual difference of up to 1.75 ps was not traced. It is largest on
-bits with a long input wire, such as chain bit 513 with 9.5 fF on its input
-net. The LEF abstract was not placed in a top. Every interface bit
-runs from register to register, so no compared path passes through an SRAM
-and its typical-only view.
+The result bus differences of up to 0.40 ps were not traced. The LEF abstract
+was not placed in a top. Every interface bit runs from register to register,
+so no compared path passes through an SRAM and its typical-only view.
+
+Remaining difference
+--------------------
+
+The last 1.75 ps comes from the seam nets, which the views cut at the pins of
+the copies. Bit 298 at SS and bit 513 at TT and FF were timed three ways, each
+corner in a separate run: the flat harness, the harness with the views, and
+the block alone with the constraints of the views, the pin capacitance of the
+next copy as the load on ``chain_out`` and the slew of the model as a ramp on
+``chain_in``. The launch and capture clocks agree within 0.001 ps, so the
+whole difference lies between the output buffer of one copy and the input
+buffer of the next. Bit 298 at SS, flat and then block alone::
+
+       Cap     Slew    Delay     Time   Description
+     6.665   23.705   25.078  357.010 v u_copy0/output851/Y (BUFx3_ASAP7_75t_SL)
+             26.108    4.181  361.191 v u_copy1/input254/A (BUFx2_ASAP7_75t_L)
+     0.735   10.011   26.620  387.811 v u_copy1/input254/Y (BUFx2_ASAP7_75t_L)
+
+     6.665   22.189   26.349  358.281 v output851/Y (BUFx3_ASAP7_75t_SL)
+             22.233    0.593  358.874 v chain_out[298] (out)
+     6.529   22.191    0.000    0.000 v chain_in[298] (in)
+             30.165    3.780    3.780 v input254/A (BUFx2_ASAP7_75t_L)
+     0.735   10.298   27.766   31.546 v input254/Y (BUFx2_ASAP7_75t_L)
+
+The clock-to-output arc is characterized with its whole load on the pin, so
+the output buffer charges 6.67 fF at once. In the flat harness it drives the
+next copy's input wire (1.16 kΩ and 6.1 fF for bit 298), whose resistance
+shields part of that load, and the buffer is 1.3 to 1.8 ps faster. The setup
+and hold arcs are characterized with an ideal ramp on ``chain_in``, which the
+timer slows by 8 ps over the input wire of bit 298 and by 12 ps over that of
+bit 513. The real edge from the neighbour reaches the input buffer with
+4 to 6 ps less slew, and the path from the input buffer is up to 1.2 ps faster
+in flat timing. The setup arcs also take the input wire delay of a step on the
+pin for all ramps, 2.64 ps for bit 298 at SS where the timer gives 3.78 ps at
+the model's 22 ps ramp. The SS setup table of ``chain_in[513]`` asks for 0,
+1.00, 1.52 and 1.71 ps less setup than the block alone at ramps of 0, 10, 20
+and 40 ps, and the wire delay grows by 0, 0.99, 1.52 and 1.71 ps over the same
+ramps. The early wire delay does not grow with the ramp, and the hold tables
+agree with the block alone.
+
+=================================== ======= ======= ======= ======= ======= =======
+Part                                SS      TT      FF      SS      TT      FF
+                                    setup   setup   setup   hold    hold    hold
+=================================== ======= ======= ======= ======= ======= =======
+Output buffer into the lumped load  −1.27   −1.82   −1.65   +1.63   +1.57   +1.43
+Seam wire split at the pins         −0.19   −0.80   −0.85   −0.86   −0.76   −0.73
+Ramp slew at the input buffer       −1.24   −0.68   −0.48   +0.81   +0.80   +0.51
+Step wire delay in the setup arc    +1.14   +1.68   +1.62   0.00    0.00    0.00
+Table offset and interpolation      −0.18   +0.10   −0.06   −0.47   −0.40   −0.02
+Total                               −1.75   −1.52   −1.42   +1.10   +1.21   +1.19
+=================================== ======= ======= ======= ======= ======= =======
+
+Figures are model slack minus flat slack in ps, for bit 298 in the SS setup
+column and bit 513 elsewhere, on the edge that sets each bit's slack. They are
+taken from unrounded slacks and can differ by 0.01 ps from the first table.
+
+The TT and FF setup differences and the hold differences of 1.1 to 1.2 ps have
+the same cause. On setup the lumped load outweighs the step wire delay, and
+the model is pessimistic. On hold the ramp slew adds to the lumped load, and
+the model is optimistic by up to 1.21 ps, where bit 513 keeps 76.88 ps of flat
+hold slack at FF. The 11 chain bits with more than 4 fF on ``chain_in`` differ
+by 0.58 ps or more in setup at all three corners, while the 440 bits under
+2 fF at SS agree within 0.4 ps. The late clock-to-output tables read
+0.2 to 0.3 ps above the block alone at all index points and clock slews, and
+the early ones agree within 0.01 ps. This offset was not traced further.
+Interpolation between the load points of the tables adds at most 0.27 ps.
+
+The views need no change. A table view cannot carry the wire beyond its own
+pin, its two largest errors partly cancel, and all bits stay within 1.75 ps
+against the limit of 10 ps. Should the limit ever tighten, input buffers
+placed at the west edge for these 11 bits would take most of the difference
+away, because the long wire would then lie inside the block behind a buffer.
+The figures come from ``report_checks -format full_clock_expanded``,
+``report_net`` and ``report_dcalc`` on the outputs of the last run in
+``build/harness/models``. The scripts of the trace are not kept in the
+repository.
