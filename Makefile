@@ -31,7 +31,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
-.PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case
+.PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case mutant-cases mutant-proofs
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
         signoff-clock signoff-macro-power signoff-scan signoff-harness macro-power-case views model-agreement
 all: place
@@ -368,8 +368,28 @@ unit:
 	        echo "correlation bench caught $$case"; else echo "correlation bench missed $$case"; exit 1; fi; \
 	done
 
+# Bench runs against the hand-written mutants of tests/cases/mutants, each of which must fail
+mutant-cases:
+	scripts/mutant_cases
+	@if scripts/mutant_cases --table tests/cases/mutants/unchanged_runs.tsv > build/mutant_cases_unchanged.log 2>&1; then \
+	    echo "mutant cases passed a patch that changes nothing, which they must not"; exit 1; \
+	else grep "FAIL" build/mutant_cases_unchanged.log; echo "mutant cases failed a patch that changes nothing, as they must"; fi
+
+# Sequential proofs at the block's ports: a patch that changes nothing, two surviving mutants, and a mutant
+# that changes chain_out, which must fail
+MUTANT_PROOF_SECONDS ?= 1200
+mutant-proofs:
+	@status=0; \
+	for patch in repeater_unchanged search_valid_stuck drain_restart_inverted; do \
+	    scripts/mutant_proof/run --seconds $(MUTANT_PROOF_SECONDS) tests/cases/mutants/$$patch.diff || status=1; \
+	done; \
+	if scripts/mutant_proof/run --seconds 300 tests/cases/mutants/repeater_bit.diff > build/mutant_proof_case.log 2>&1; then \
+	    echo "mutant proof passed a changed chain_out, which it must not"; status=1; \
+	else grep "FAIL" build/mutant_proof_case.log; echo "mutant proof failed a changed chain_out, as it must"; fi; \
+	exit $$status
+
 # Everything that CI runs
-ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit
+ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit mutant-cases
 	@echo "ci: all checks passed"
 
 FORCE:
