@@ -31,7 +31,8 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
-.PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case mutant-cases mutant-proofs
+.PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case mutant-cases mutant-proofs \
+        views-manifest-case
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
         signoff-clock signoff-macro-power signoff-scan signoff-harness macro-power-case views model-agreement
 all: place
@@ -204,7 +205,7 @@ FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
-    signoff-scan signoff-harness model-agreement
+    signoff-scan signoff-harness model-agreement views-manifest-case strip strip-cases
 
 signoff: eco
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
@@ -246,19 +247,35 @@ signoff-harness:
 # Hand-off views from the final layout, each corner in a run of its own on four threads
 VIEWS_DIR := $(PROJECT_ROOT)/build/views
 VIEW_ENV = VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
-    PROJECT_ROOT=$(PROJECT_ROOT) THREADS=4
+    PROJECT_ROOT=$(PROJECT_ROOT) THREADS=4 VIEW_ABSTRACT_HOOK=$(VIEW_ABSTRACT_HOOK) VIEW_DATABASE_DEF=$(VIEWS_DATABASE_DEF)
+VIEWS_LOG_DIR := $(PROJECT_ROOT)/build/views_check
+VIEWS_DATABASE_DEF := $(VIEWS_LOG_DIR)/database.def
+VIEWS_REPORT := $(SIGNOFF_OUT)/report.json
+VIEWS_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo +changes)
 
 views: $(RESULTS)/7_eco.gds
-	@mkdir -p $(VIEWS_DIR)
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(VIEW_ENV) tools/router.sh flow/views.tcl \
-	        > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	    grep "^views:" $(VIEWS_DIR)/views_$$corner.log; \
+	        > $(VIEWS_LOG_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_LOG_DIR)/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(VIEWS_LOG_DIR)/views_$$corner.log; \
 	done
-	VIEW_MODE=shift VIEW_CORNER=SS $(VIEW_ENV) tools/router.sh flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1
+	VIEW_MODE=shift VIEW_CORNER=SS $(VIEW_ENV) tools/router.sh flow/views.tcl > $(VIEWS_LOG_DIR)/views_shift.log 2>&1
 	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/scan_chains.def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
-	@ls $(VIEWS_DIR)
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
+	    --def $(FINAL_DEF) --gds $(RESULTS)/7_eco.gds --report $(VIEWS_REPORT) --commit "$(VIEWS_COMMIT)" \
+	    --out $(VIEWS_DIR)/$(DESIGN_NAME)_manifest.tsv
+
+# Manifest check against a sign-off report that names another DEF, which must fail
+views-manifest-case: views
+	@sed -f tests/cases/views/other_def.sed $(VIEWS_REPORT) > $(VIEWS_LOG_DIR)/case_report.json
+	@if python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
+	    --def $(FINAL_DEF) --gds $(RESULTS)/7_eco.gds --report $(VIEWS_LOG_DIR)/case_report.json --commit case \
+	    --out $(VIEWS_LOG_DIR)/case_manifest.tsv > $(VIEWS_LOG_DIR)/case.log 2>&1; then \
+	    echo "views manifest passed a DEF that sign-off did not judge, which it must not"; exit 1; \
+	else grep "^FAIL" $(VIEWS_LOG_DIR)/case.log; echo "views manifest failed a DEF that sign-off did not judge, as it must"; fi
 
 # Agreement of the SS, TT and FF timing views with flat timing of the four-copy harness
 model-agreement: views

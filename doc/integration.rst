@@ -11,20 +11,30 @@ Views
 ``make views`` writes the hand-off views of the final layout into
 ``build/views``.
 
-============================ ==================================================
-File                         Contents
-============================ ==================================================
-``kumquat_bsel.lef``         abstract, 105.948 x 370.818 um, class BLOCK
-``kumquat_bsel_SS.lib``      timing model at SS (0.63 V, 100 C)
-``kumquat_bsel_TT.lib``      timing model at TT
-``kumquat_bsel_FF.lib``      timing model at FF (0.77 V)
-``kumquat_bsel.v``           netlist, without fill and tap cells
-``kumquat_bsel.spef``        extracted parasitics of the final layout
-``kumquat_bsel_func.sdc``    constraints of the functional mode
-``kumquat_bsel_shift.sdc``   constraints of the scan shift mode
-``kumquat_bsel_pins.tsv``    pin order: edge, layer and offset of every pin
-``kumquat_bsel.gds``         layout
-============================ ==================================================
+================================= =================================================
+File                              Contents
+================================= =================================================
+``kumquat_bsel.lef``              abstract, 105.948 x 370.818 um, class BLOCK
+``kumquat_bsel_SS.lib``           timing model at SS (0.63 V, 100 C)
+``kumquat_bsel_TT.lib``           timing model at TT
+``kumquat_bsel_FF.lib``           timing model at FF (0.77 V)
+``kumquat_bsel.v``                netlist, without fill and tap cells
+``kumquat_bsel.spef``             extracted parasitics of the final layout
+``kumquat_bsel_func.sdc``         constraints of the functional mode
+``kumquat_bsel_shift.sdc``        constraints of the scan shift mode
+``kumquat_bsel_pins.tsv``         pin order: edge, layer and offset of every pin
+``kumquat_bsel.gds``              layout
+``kumquat_bsel_scan_chains.def``  scan definition, each chain's flip-flops in order
+``kumquat_bsel_manifest.tsv``     size and SHA-256 of every other file
+================================= =================================================
+
+The manifest's header names the commit, the SHA-256 of the final database and
+the SHA-256 of the DEF and GDS that the sign-off run judged. ``make views``
+reads the report of the last sign-off run, which ``make signoff`` makes first,
+and fails unless the final DEF and GDS are the ones in that report, the DEF
+written from the database equals the judged DEF, and the GDS view is the
+judged GDS. Check the files you received against the manifest with
+``sha256sum``.
 
 Each Liberty model was written with only its own corner loaded, from
 constraints without a driving cell on ``clk``, and includes the clock latency
@@ -84,8 +94,8 @@ Scan
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, of 466 or 467
 flip-flops each, shifted at 100 MHz with ``scan_en`` high. Each scan
 flip-flop has an inverting output, so a chain of odd length inverts. The scan
-definition of the layout (``scan_chains.def`` beside the final database)
-gives each chain's order. ``scan_out`` stays low while ``scan_en`` is low.
+definition (``kumquat_bsel_scan_chains.def``) gives each chain's order.
+``scan_out`` stays low while ``scan_en`` is low.
 
 Reset
 -----
@@ -191,10 +201,12 @@ corner.
 Abstract obstructions
 ~~~~~~~~~~~~~~~~~~~~~
 
-The seam clearance fails on the abstract that ``make views`` writes, because
-its obstructions cover the whole outline on M1 to M7 and on the Vt layers and
-so touch every seam. The block's GDS has no metal at the west and east edges
-but the pins, so the layout itself abuts cleanly. An abstract that keeps the
-exact shapes within 2 um of the edges and closes the rest passes every check
-of the strip. Until the views are written that way, expect your router to see
-the copies' obstructions meet at each seam.
+The abstract keeps the exact shapes of every layer within 2 um of the
+outline and closes the rest of each layer it uses with one obstruction. Next
+to the west and east edges the block has no metal but its pins, so two copies
+touch only at their matched pins, and the seam clearance holds. An abstract
+whose obstructions cover the whole outline on M1 to M7 fails that check,
+because its obstructions meet the neighbour's at every seam.
+
+``make signoff`` runs ``make strip`` and ``make strip-cases`` on the views it
+has just written, so every release has passed them.

@@ -28,7 +28,9 @@ set ::env(SDC_TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $out/${name}_$mode.sdc
+if { $mode ne "func" || $corner eq "SS" } {
+  write_sdc -no_timestamp $out/${name}_$mode.sdc
+}
 if { $mode ne "func" } {
   puts "views: $mode constraints written"
   exit
@@ -57,7 +59,17 @@ if { $corner eq "SS" } {
     }
   }
   write_verilog -remove_cells $physical $out/$name.v
-  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+  # Write the abstract with a hook of the router's where one is given, else with exact shapes
+  if { [info exists ::env(VIEW_ABSTRACT_HOOK)] } {
+    set abstract_lef $out/$name.lef
+    source $::env(VIEW_ABSTRACT_HOOK)
+  } else {
+    write_abstract_lef -bloat_factor 0 $out/$name.lef
+  }
+
+  # Write the database's DEF for the manifest's comparison with the judged layout
+  write_def $::env(VIEW_DATABASE_DEF)
 
   # List every signal pin with its edge, layer and offset along the edge
   set block [ord::get_db_block]
