@@ -51,8 +51,7 @@
       "+test=incomplete",
       "+test=overrun",
       "+test=pending",
-      "+test=context",
-      "+test=pulse",
+      "+test=edges",
       "+test=saturate",
       "+test=random +seed=1",
       "+test=random +seed=2"
