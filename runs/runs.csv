@@ -22,3 +22,4 @@ models-agreement,hand-off views (model agreement within 1.75 ps),not timed,not t
 clock-trunk-double,ECO with a 0.064 um clock trunk rule (not adopted),45.2,0.0,13.0,0,not run,6810,47587,clock-trunk.rst
 clock-trunk-wide,ECO with a 0.16 um clock trunk rule (not adopted),26.3,0.0,7.8,0,not run,6718,46332,clock-trunk.rst
 signoff-clean-3f099cd,make signoff (clean checkout),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
+release-1.0,whole sign-off with the release bars (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,release-1.0.rst

@@ -81,6 +81,29 @@ In the same kind of separate session, the router found access points for every
 pin of the four copies with the delivered abstract, so the whole-outline
 obstruction does not hide the pins from it.
 
+Abstract with exact edges
+-------------------------
+
+``flow/views.tcl`` now writes the abstract through a router hook
+(``tools/abstract_lef.tcl``) that keeps the exact shapes within 2 um of the
+outline and closes the rest of each layer, so the abstract grew from 190 kB
+to 856 kB (an abstract of every exact shape is 69 MB). ``make signoff`` now
+runs ``make strip`` and ``make strip-cases`` after the views. In the clean
+release run at commit ``3658093`` (``runs/release-1.0.rst``) every strip check
+passed::
+
+    strip placement: PASS, 4 copies FIXED R0 at x = N x 105.948 um on the 0.001 um grid, inside the 423.792 x 370.818 um die, no overlap
+    strip seam pins: PASS, 1584 chain, 195 result pairs meet over 3 seams, same layer, y extent and width
+    strip seam clearance: PASS, only the matched pins touch the seams
+    strip pin order: PASS, 1223 pins agree with the abstract in direction, edge, layer and offset (593 east, 37 south, 593 west)
+    strip gds edges: PASS, the only drawn metal at the west and east edges is the pin metal (593 shapes west, 593 east)
+    strip timing: PASS, 9099 paths at SS TT FF, 5337 of them across the seams, no negative slack
+
+The abstract now holds 16,672 obstruction shapes on M1 to M7 and the four Vt
+layers. The timing figures are those of the table above, to the last digit,
+because the Liberty views did not change. Each strip case still fails its
+check.
+
 Not checked
 -----------
 
