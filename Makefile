@@ -107,7 +107,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/place.sha256
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, from the hooks and settings of flow/cts*
-CTS_INPUTS = $(wildcard flow/cts.mk flow/cts*.tcl)
+CTS_INPUTS = $(wildcard flow/cts.mk flow/cts*.tcl) flow/hold_repair.tcl
 
 $(FLOW_DIR)/cts.sha256: FORCE
 	$(call hash_stamp,$(CTS_INPUTS))
@@ -133,7 +133,7 @@ clock-report-case:
 	else echo "clock report failed the unclocked macro, as it must"; fi
 
 # Global route, stopped by the router on any overflow
-ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
+ROUTE_INPUTS = $(wildcard flow/route_*.tcl) flow/hold_repair.tcl
 
 $(FLOW_DIR)/route.sha256: FORCE
 	$(call hash_stamp,$(ROUTE_INPUTS))
@@ -171,7 +171,7 @@ final: $(RESULTS)/6_final.gds
 ECO_SPEF_DIR ?=
 
 $(FLOW_DIR)/eco.sha256: FORCE
-	$(call hash_stamp,flow/eco.tcl)
+	$(call hash_stamp,flow/eco.tcl flow/hold_repair.tcl)
 
 $(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco

@@ -90,10 +90,17 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 # Clock tree
 -include $(PROJECT_ROOT)/flow/cts.mk
 
-# Timing repair margin
-# Port paths must keep 6 ps of hold slack at FF beyond the uncertainty, because
-# abutted copies time 4 to 6 ps worse, and the routed wires take a few more.
-export HOLD_SLACK_MARGIN = 10
+# Timing repair
+# The clock tree, global route and ECO steps repair setup first, then hold
+# with delay cells alone. Each hold margin covers what hold slack loses from
+# that step to sign-off. Port paths keep 6 ps of hold slack at FF beyond the
+# uncertainty, because abutted copies time 4 to 6 ps worse.
+export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_MARGIN_CTS = 3
+export HOLD_MARGIN_GLOBAL_ROUTE = 1
+export HOLD_MARGIN_ECO = 1
+export HOLD_MARGIN_PORTS = 6
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -101,4 +108,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Global route
 # The stock global route stops on any overflow that its extra iterations leave.
+# Its repair is done in the hook instead, with hold apart from setup.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_post_global.tcl

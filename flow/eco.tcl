@@ -38,7 +38,15 @@ if { $spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_di
   read_spef $::env(RESULTS_DIR)/7_eco_before.spef
 }
 
+# Time the ports against the routed tree, with the flow's cell bars
+source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Report what is left to repair
+write_hold_endpoints route
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -52,7 +60,7 @@ repair_design
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_ECO) $::env(REPAIR_SDC_FILE)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -96,6 +104,7 @@ read_spef $::env(RESULTS_DIR)/7_eco.spef
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
+write_hold_endpoints eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Report hold at FF on the port paths, which must keep 6 ps beyond the uncertainty

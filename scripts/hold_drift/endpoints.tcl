@@ -1,0 +1,48 @@
+# Hold endpoints at sign-off's FF parasitics
+
+set design $::env(HOLD_DRIFT_DB)
+set spef $::env(HOLD_DRIFT_SPEF)
+set report $::env(HOLD_DRIFT_REPORT)
+set project [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library_folder $platform/lib/NLDM
+set files [list $design]
+if { $spef != "extract" } {
+  lappend files $spef
+}
+foreach file $files {
+  if { ![file isfile $file] || [file size $file] == 0 } {
+    puts "hold endpoints: FAIL cannot read $file"
+    exit 1
+  }
+}
+
+# Read the fast corner's cells and the SRAM views
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $library_folder/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+  }
+}
+read_liberty $library_folder/fakeram7_256x256.lib
+read_liberty $library_folder/fakeram_256x128.lib
+
+# Read the layout, its wires (sign-off's, or extracted as the flow does) and the constraints
+# scan_en is left free, as in the flow, so that the scan inputs are timed too.
+read_db $design
+if { $spef == "extract" } {
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef [file rootname $report].spef
+  read_spef [file rootname $report].spef
+} else {
+  read_spef $spef
+}
+set ::env(SDC_SCAN_ENABLE_FREE) 1
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Write the endpoints near a hold miss
+report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 60 -format end -digits 2 > $report
+puts "hold endpoints: written to $report"
