@@ -275,3 +275,8 @@ puts $stream "END SCANCHAINS"
 puts $stream "END DESIGN"
 close $stream
 puts "scan stitch: chain order written to $scan_def_file"
+
+# Keep a copy for the placed database, because the clock tree stage re-stitches the chains
+set place_def_file [file join $::env(RESULTS_DIR) 3_place_scan_chains.def]
+file copy -force $scan_def_file $place_def_file
+puts "scan stitch: placement order kept in $place_def_file"

@@ -4,7 +4,8 @@
 
 # Layout the scan shift and the harness read: the clock tree now, the final database once routed
 CHECK_LAYOUT ?= $(RESULTS)/4_cts.odb
-SCAN_DEF = $(RESULTS)/scan_chains.def
+# The placed database keeps the placement order, and every later one the order of the clock tree stage
+SCAN_DEF = $(RESULTS)/$(if $(filter 3_place.%,$(notdir $(CHECK_LAYOUT))),3_place_)scan_chains.def
 
 # Scan shift through every chain of the layout's netlist
 scan-shift: $(CHECK_LAYOUT)
