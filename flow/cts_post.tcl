@@ -237,6 +237,9 @@ foreach inst_name $::cts_macro_clocks {
 }
 estimate_parasitics -placement
 
+# Re-stitch the scan chains along the tree
+if {[file exists $::env(PROJECT_ROOT)/flow/scan_restitch.tcl]} { source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl }
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
