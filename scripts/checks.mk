@@ -1,6 +1,6 @@
 # Scan shift simulation and the four-copy harness
 
-.PHONY: scan-shift scan-shift-case harness harness-cases harness-final model-agreement-case
+.PHONY: scan-shift scan-shift-case scan-restitch-case harness harness-cases harness-final model-agreement-case
 
 # Layout the scan shift and the harness read: the clock tree now, the final database once routed
 CHECK_LAYOUT ?= $(RESULTS)/4_cts.odb
@@ -18,6 +18,19 @@ scan-shift-case: $(CHECK_LAYOUT)
 	    --out build/scan_shift/case > build/scan_shift/case.log 2>&1; then \
 	    echo "scan shift passed a cut chain, which it must not"; exit 1; \
 	else echo "scan shift failed a cut chain, as it must"; fi
+
+# Re-stitch of the clock tree stage on a database with one chain cut, which must fail
+scan-restitch-case: $(CHECK_LAYOUT)
+	@mkdir -p build/scan_restitch/case
+	@if RESTITCH_LIBS="$(SLOW_LIBS)" RESTITCH_DB=$(CHECK_LAYOUT) RESTITCH_SDC=constraints/func.sdc SDC_SCAN_ENABLE_FREE=1 \
+	    RESTITCH_RC=$(PLATFORM_DIR)/setRC.tcl RESTITCH_EDIT=tests/cases/scan/restitch_cut_chain.tcl \
+	    RESULTS_DIR=$(PROJECT_ROOT)/build/scan_restitch/case PROJECT_ROOT=$(PROJECT_ROOT) \
+	    $(router) scripts/scan_restitch_run.tcl > build/scan_restitch/case/run.log 2>&1; then \
+	    echo "scan re-stitch passed a cut chain, which it must not"; exit 1; fi
+	@grep -q "scan restitch: chain [0-9]* reaches 0 scan pins" build/scan_restitch/case/run.log || \
+	    { echo "scan re-stitch did not stop at the cut chain"; tail -5 build/scan_restitch/case/run.log; exit 1; }
+	@grep -o "scan restitch: chain.*" build/scan_restitch/case/run.log | sed 's/^/  /'
+	@echo "scan re-stitch failed a cut chain, as it must"
 
 # Four-copy harness: abutment and flat timing of every interface bit at SS and FF
 # Before routing the router estimates the parasitics from the placement and the
