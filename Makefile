@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/strip.mk
+include scripts/census.mk
 
 # Sources and cells
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,0 +1,1 @@
+0,/library hold time/s/library hold time/library hold tme/

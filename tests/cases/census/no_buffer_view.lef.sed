@@ -1,0 +1,1 @@
+/^MACRO BUFx4_ASAP7_75t_L$/,/^END BUFx4_ASAP7_75t_L$/d

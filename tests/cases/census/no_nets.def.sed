@@ -1,0 +1,1 @@
+/^NETS /,/^END NETS/d
