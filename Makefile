@@ -108,7 +108,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/place.sha256
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, from the hooks and settings of flow/cts*
-CTS_INPUTS = $(wildcard flow/cts.mk flow/cts*.tcl) flow/hold_repair.tcl
+CTS_INPUTS = $(wildcard flow/cts.mk flow/cts*.tcl) flow/hold_repair.tcl flow/scan_restitch.tcl
 
 $(FLOW_DIR)/cts.sha256: FORCE
 	$(call hash_stamp,$(CTS_INPUTS))

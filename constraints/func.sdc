@@ -15,8 +15,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # Scan enable
 if {[info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
-    # Time scan_en for hold alone in the layout flow, because its setup belongs to the 10 ns shift period
+    # Time scan_en and scan_out for hold alone in the layout flow, because their setup belongs to the 10 ns shift period
+    # scan_out is gated by scan_en, so it holds still whenever scan_en is low.
     set_false_path -setup -from [get_ports scan_en]
+    set_false_path -setup -to [get_ports scan_out*]
 } else {
     # Hold scan_en low, because the chains never shift in functional mode
     set_case_analysis 0 [get_ports scan_en]

@@ -235,10 +235,11 @@ foreach inst_name $::cts_macro_clocks {
     $inst_name [$buffer getName] [$tap getName] [$chosen getName] $advance [llength $launch_pins] $macro_advance]
   incr macro_index
 }
+global_connect
 estimate_parasitics -placement
 
 # Re-stitch the scan chains along the tree
-if {[file exists $::env(PROJECT_ROOT)/flow/scan_restitch.tcl]} { source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl }
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
