@@ -23,3 +23,7 @@ clock-trunk-double,ECO with a 0.064 um clock trunk rule (not adopted),45.2,0.0,1
 clock-trunk-wide,ECO with a 0.16 um clock trunk rule (not adopted),26.3,0.0,7.8,0,not run,6718,46332,clock-trunk.rst
 signoff-clean-3f099cd,make signoff (clean checkout),27.4,0.0,13.1,0,0,6810,46199,signoff-first.rst
 release-1.0,whole sign-off with the release bars (SIGNOFF PASS),27.4,0.0,13.1,0,0,6810,46199,release-1.0.rst
+scan-placement-order-cts,clock tree (scan chains in placement order),2.0,0.0,10.0,not run,not run,6605,43482,scan-restitch.rst
+scan-restitch-cts,clock tree (scan chains re-stitched along the tree),4.4,0.0,10.0,not run,not run,6452,42613,scan-restitch.rst
+scan-placement-order-grt,global route (scan chains in placement order),14.7,0.0,10.0,0,not run,6759,45152,scan-restitch.rst
+scan-restitch-grt,global route (scan chains re-stitched along the tree),24.3,0.0,10.1,0,not run,6575,43911,scan-restitch.rst
