@@ -14,6 +14,9 @@ SYNTH_SETUP_UNCERTAINTY := 87
 
 # Stock flow stages and stand-alone layout sessions on the router
 FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE)
+
+# Settings of the router's own for the repair and hold measurement sessions
+FLOW_TOOL_ENV = ROUTER_TIMING_HOOK=$(PROJECT_ROOT)/tools/timing.tcl
 router = $(ROUTER_EXE) -no_splash -threads $(THREADS) -exit
 
 # Abstract of the hand-off views, with the router's edge detail
