@@ -75,7 +75,7 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
 
 # Layout flow
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
+ORFS = $(FLOW_TOOL_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_R" $(FLOW_TOOL_VARS)
 FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl) tools/tools.mk

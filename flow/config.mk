@@ -93,14 +93,19 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 # Timing repair
 # The clock tree, global route and ECO steps repair setup first, then hold
 # with delay cells alone. Each hold margin covers what hold slack loses from
-# that step to sign-off. Port paths keep 6 ps of hold slack at FF beyond the
-# uncertainty, because abutted copies time 4 to 6 ps worse.
+# that step to sign-off. Outputs keep 6 ps of hold slack at FF beyond the
+# uncertainty, because abutted copies time 4 to 6 ps worse. Inputs, which
+# lose more, have margins of their own, and the ECO counts them from the
+# block's earliest clock arrival, which the timing model states.
 export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export HOLD_MARGIN_CTS = 3
-export HOLD_MARGIN_GLOBAL_ROUTE = 1
-export HOLD_MARGIN_ECO = 1
 export HOLD_MARGIN_PORTS = 6
+export HOLD_MARGIN_CTS = 3
+export HOLD_MARGIN_INPUTS_CTS = 19
+export HOLD_MARGIN_GLOBAL_ROUTE = 1
+export HOLD_MARGIN_INPUTS_GLOBAL_ROUTE = 11
+export HOLD_MARGIN_ECO = 1
+export HOLD_MARGIN_INPUTS_ECO = 4
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

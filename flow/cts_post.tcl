@@ -136,6 +136,32 @@ proc cts_place_near { inst net block x y } {
   $inst setPlacementStatus PLACED
 }
 
+# Hang a tap on a tree net and return the net, the tap's cell, the advance and its miss of the aim
+proc cts_try_tap { tap master candidate launch_pins macro_clock_pin block pin_x pin_y } {
+  if { [$tap getMaster] != $master } {
+    $tap swapMaster $master
+  }
+  set input [$tap findITerm A]
+  if { [$input getNet] != "NULL" } {
+    $input disconnect
+  }
+  $input connect $candidate
+  cts_place_near $tap $candidate $block $pin_x $pin_y
+  estimate_parasitics -placement
+  set launch_arrivals {}
+  foreach launch_pin $launch_pins {
+    set arrival [cts_arrival $launch_pin]
+    if { $arrival != "" } {
+      lappend launch_arrivals $arrival
+    }
+  }
+  set launch_mean [expr {[tcl::mathop::+ {*}$launch_arrivals] / [llength $launch_arrivals]}]
+  set macro_arrival [cts_arrival $macro_clock_pin]
+  set advance [expr {$launch_mean - $macro_arrival}]
+  set miss [expr {abs($advance - $::env(CTS_MACRO_CLOCK_ADVANCE))}]
+  return [list $candidate $master $advance $miss]
+}
+
 # Give each SRAM a leaf buffer of its own, hung where it clocks the macro ahead of its launching registers
 # The SRAM inputs ask 50 ps of hold. Clocking a macro earlier than the registers
 # that drive it pays that hold with clock tree instead of hold buffers, and costs
@@ -143,6 +169,7 @@ proc cts_place_near { inst net block x y } {
 # set at the fast corner, where hold binds, on the placement's estimate, and the
 # clock report checks it.
 set macro_advance $::env(CTS_MACRO_CLOCK_ADVANCE)
+
 set units [$block getDbUnitsPerMicron]
 set macro_reach [expr {120 * $units}]
 set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
@@ -204,35 +231,25 @@ foreach inst_name $::cts_macro_clocks {
   # Try each net and keep the one nearest the advance
   # The tap stands beside the cell of the tapped net that is nearest the macro,
   # so that the tree above sees one more input and almost no wire. It drives the
-  # long wire to the buffer at the pin, which alone drives the pin's load.
-  set best ""
+  # long wire to the buffer at the pin, which alone drives the pin's load. The
+  # nets nearest the aim are tried again with smaller and larger taps, which
+  # move the arrival by a few ps.
+  set trials {}
   foreach candidate $candidates {
-    set input [$tap findITerm A]
-    if { [$input getNet] != "NULL" } {
-      $input disconnect
-    }
-    $input connect $candidate
-    cts_place_near $tap $candidate $block $pin_x $pin_y
-    estimate_parasitics -placement
-    set launch_arrivals {}
-    foreach launch_pin $launch_pins {
-      set arrival [cts_arrival $launch_pin]
-      if { $arrival != "" } {
-        lappend launch_arrivals $arrival
-      }
-    }
-    set launch_mean [expr {[tcl::mathop::+ {*}$launch_arrivals] / [llength $launch_arrivals]}]
-    set advance [expr {$launch_mean - [cts_arrival $macro_clock_pin]}]
-    if { $best == "" || abs($advance - $macro_advance) < abs([lindex $best 1] - $macro_advance) } {
-      set best [list $candidate $advance]
+    lappend trials [cts_try_tap $tap $tap_master $candidate $launch_pins $macro_clock_pin $block $pin_x $pin_y]
+  }
+  set trials [lsort -real -index 3 $trials]
+  foreach trial [lrange $trials 0 2] {
+    foreach master_name {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      lappend trials [cts_try_tap $tap [[ord::get_db] findMaster $master_name] [lindex $trial 0] \
+        $launch_pins $macro_clock_pin $block $pin_x $pin_y]
     }
   }
-  lassign $best chosen advance
-  [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $chosen
-  cts_place_near $tap $chosen $block $pin_x $pin_y
-  puts [format "clock tree: %s clk on %s and %s from %s, %.1f ps ahead of %d launching registers (aim %.1f ps)" \
-    $inst_name [$buffer getName] [$tap getName] [$chosen getName] $advance [llength $launch_pins] $macro_advance]
+  lassign [lindex [lsort -real -index 3 $trials] 0] chosen master advance
+  cts_try_tap $tap $master $chosen $launch_pins $macro_clock_pin $block $pin_x $pin_y
+  puts [format "clock tree: %s clk on %s and %s (%s) from %s, %.1f ps ahead of %d launching registers (aim %.1f ps)" \
+    $inst_name [$buffer getName] [$tap getName] [$master getName] [$chosen getName] $advance [llength $launch_pins] \
+    $macro_advance]
   incr macro_index
 }
 global_connect
@@ -251,9 +268,9 @@ estimate_parasitics -placement
 # Setup repair mends the hold misses that it finds with plain buffers, so the
 # delay cells go in first.
 source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
-repair_hold_with_delay_cells $::env(HOLD_MARGIN_CTS) $::env(REPAIR_SDC_FILE)
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_CTS) $::env(HOLD_MARGIN_INPUTS_CTS) $::env(REPAIR_SDC_FILE)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold_with_delay_cells $::env(HOLD_MARGIN_CTS) $::env(REPAIR_SDC_FILE)
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_CTS) $::env(HOLD_MARGIN_INPUTS_CTS) $::env(REPAIR_SDC_FILE)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

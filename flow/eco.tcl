@@ -60,7 +60,7 @@ repair_design
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-repair_hold_with_delay_cells $::env(HOLD_MARGIN_ECO) $::env(REPAIR_SDC_FILE)
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_ECO) $::env(HOLD_MARGIN_INPUTS_ECO) $::env(REPAIR_SDC_FILE) 1
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -17,9 +17,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Repair hold with delay cells, then setup, then what setup took from hold
 estimate_parasitics -global_routing
-repair_hold_with_delay_cells $::env(HOLD_MARGIN_GLOBAL_ROUTE) $::env(REPAIR_SDC_FILE)
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_GLOBAL_ROUTE) $::env(HOLD_MARGIN_INPUTS_GLOBAL_ROUTE) $::env(REPAIR_SDC_FILE)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold_with_delay_cells $::env(HOLD_MARGIN_GLOBAL_ROUTE) $::env(REPAIR_SDC_FILE)
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_GLOBAL_ROUTE) $::env(HOLD_MARGIN_INPUTS_GLOBAL_ROUTE) $::env(REPAIR_SDC_FILE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
