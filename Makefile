@@ -35,7 +35,8 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 .PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case mutant-cases mutant-proofs \
         views-manifest-case
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
-        signoff-clock signoff-macro-power signoff-scan signoff-harness macro-power-case views model-agreement
+        signoff-clock signoff-macro-power signoff-scan signoff-harness signoff-hold hold-drift hold-drift-case \
+        macro-power-case views model-agreement
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -206,7 +207,8 @@ FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
-    signoff-scan signoff-harness model-agreement views-manifest-case strip strip-cases
+    signoff-scan signoff-harness signoff-hold hold-drift hold-drift-case model-agreement views-manifest-case \
+    strip strip-cases
 
 signoff: eco
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
@@ -232,7 +234,7 @@ signoff-clock:
 	    CLOCK_CORNER=$$corner CLOCK_DESIGN=$(FINAL_DB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	        CLOCK_REPORT=$(REPORTS)/clock_final_$$corner.tsv $(router) scripts/clock_tree_report.tcl \
 	        > $(FLOW_DIR)/clock_final_$$corner.log 2>&1 || { tail -5 $(FLOW_DIR)/clock_final_$$corner.log; exit 1; }; \
-	    grep -E "insertion|PASS" $(FLOW_DIR)/clock_final_$$corner.log; \
+	    grep -E "insertion|ahead|PASS" $(FLOW_DIR)/clock_final_$$corner.log; \
 	done
 
 signoff-macro-power:
@@ -240,6 +242,32 @@ signoff-macro-power:
 
 signoff-scan:
 	scripts/scan_shift --layout $(FINAL_DB) --scan-def $(RESULTS)/scan_chains.def --out $(PROJECT_ROOT)/build/scan_shift/final
+
+# Hold buffer census against the release bar of 3,000, its failing cases, and the hold paths behind it
+HOLD_BUFFER_LIMIT := 3000
+
+signoff-hold:
+	$(MAKE) --no-print-directory hold-census hold-census-cases hold-paths CENSUS_MAX_BUFFERS=$(HOLD_BUFFER_LIMIT)
+
+# Hold slack that each step of the flow loses on its way to sign-off, at FF
+HOLD_DRIFT_DIR := $(PROJECT_ROOT)/build/hold_drift
+HOLD_DRIFT_STEPS = $(foreach step,cts global_route_start global_route route eco,$(step)=$(REPORTS)/hold_$(step).rpt) \
+    signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt
+
+hold-drift:
+	@mkdir -p $(HOLD_DRIFT_DIR)
+	@$(FLOW_TOOL_ENV) HOLD_DRIFT_DB=$(FINAL_DB) HOLD_DRIFT_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef HOLD_DRIFT_REPORT=$(HOLD_DRIFT_DIR)/hold_signoff.rpt \
+	    FLOW_HOME=$(FLOW_HOME) THREADS=4 tools/router.sh scripts/hold_drift/endpoints.tcl > $(HOLD_DRIFT_DIR)/endpoints.log 2>&1 || \
+	    { tail -5 $(HOLD_DRIFT_DIR)/endpoints.log; exit 1; }
+	python3 scripts/hold_drift/drift.py --near 15 --out $(HOLD_DRIFT_DIR)/drift.tsv $(HOLD_DRIFT_STEPS)
+
+# Drift on a step report with one line damaged, which must fail
+hold-drift-case: hold-drift
+	@sed -f tests/cases/hold_drift/unparsed_line.sed $(REPORTS)/hold_eco.rpt > $(HOLD_DRIFT_DIR)/case_eco.rpt
+	@if python3 scripts/hold_drift/drift.py eco=$(HOLD_DRIFT_DIR)/case_eco.rpt signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt \
+	    > $(HOLD_DRIFT_DIR)/case.log 2>&1; then \
+	    echo "hold drift passed a damaged report, which it must not"; exit 1; \
+	else grep "FAIL" $(HOLD_DRIFT_DIR)/case.log; echo "hold drift failed a damaged report, as it must"; fi
 
 signoff-harness:
 	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \

@@ -41,7 +41,7 @@ HOLD_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 HOLD_PATHS_SIGNOFF ?= func=$(SIGNOFF_OUT)/timing/func/FF/sta.tsv shift=$(SIGNOFF_OUT)/timing/shift/FF/sta.tsv
 HOLD_PATHS_OUT = $(PROJECT_ROOT)/build/hold_paths/$(CENSUS_NAME)
 HOLD_PATHS_THREADS := 4
-hold_paths_run = HOLD_PATHS_DB=$(HOLD_PATHS_DB) HOLD_PATHS_CENSUS=$(CENSUS_OUT) FLOW_HOME=$(FLOW_HOME) \
+hold_paths_run = $(FLOW_TOOL_ENV) HOLD_PATHS_DB=$(HOLD_PATHS_DB) HOLD_PATHS_CENSUS=$(CENSUS_OUT) FLOW_HOME=$(FLOW_HOME) \
     THREADS=$(HOLD_PATHS_THREADS) tools/router.sh scripts/hold_paths/hold_paths.tcl
 
 hold-paths: hold-census

@@ -230,6 +230,56 @@ if { [llength $port_values] > 0 } {
 puts [format "clock report: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
   $insertion $insertion_limit $skew $skew_limit]
 
+# Measure each SRAM's clock against the registers that launch into it
+# The SRAMs are clocked ahead of those registers by design, 35 ps at FF.
+foreach pin $macros {
+  set macro [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname [get_full_name $pin]]]]
+  set launch_values {}
+  set visited {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getMTerm] getName] != "clk" } {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    if { [dict exists $visited [$net getName]] || $depth > 8 } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell_name [string map {\\ {}} [$inst getName]]
+      if { [dict exists $register_cells $cell_name] } {
+        set clock_pin [lindex [dict get $register_cells $cell_name] 0]
+        if { [dict exists $latency $clock_pin] } {
+          lappend launch_values [dict get $latency $clock_pin]
+        }
+      } elseif { ![[$inst getMaster] isBlock] } {
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+            lappend pending [list [$input getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  if { [llength $launch_values] == 0 || ![dict exists $latency [get_full_name $pin]] } {
+    puts "clock report: [get_full_name $pin] has no timed launching register"
+    lappend macro_faults [get_full_name $pin]
+    continue
+  }
+  set launch_mean [expr {[tcl::mathop::+ {*}$launch_values] / [llength $launch_values]}]
+  puts [format "clock report: %s %.1f ps, %.1f ps ahead of its %d launching registers" \
+    [get_full_name $pin] [dict get $latency [get_full_name $pin]] \
+    [expr {$launch_mean - [dict get $latency [get_full_name $pin]]}] [llength $launch_values]]
+}
+
 # List the earliest and latest sinks
 set ranked [lsort -real -stride 2 -index 1 $latency]
 set listed $ranked
@@ -251,6 +301,9 @@ if { [info exists ::env(CLOCK_REPORT)] } {
 
 # Judge against the limits
 set failures {}
+if { [info exists macro_faults] } {
+  lappend failures "macros without a timed launching register"
+}
 if { [llength $missing] > 0 } {
   lappend failures "sinks without a clock"
 }

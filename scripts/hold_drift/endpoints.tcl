@@ -42,7 +42,23 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# Time shared-net inputs as sign-off does, where the router's hook is given
+if { [info exists ::env(ROUTER_TIMING_HOOK)] } {
+  source $::env(ROUTER_TIMING_HOOK)
+}
+
 # Write the endpoints near a hold miss
 report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max 60 -format end -digits 2 > $report
 puts "hold endpoints: written to $report"
+
+# Report the worst hold path from an input port and to an output port
+foreach {side objects} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+  set path [lindex [find_timing_paths -path_delay min {*}$objects -group_path_count 1] 0]
+  if { $path == "" } {
+    puts "hold endpoints: FAIL no hold path at the $side"
+    exit 1
+  }
+  puts [format "hold endpoints: worst hold path at the %s %.2f ps, %s to %s" $side [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}

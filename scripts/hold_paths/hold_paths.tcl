@@ -64,6 +64,12 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $project/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Time shared-net inputs as sign-off does, where the router's hook is given
+if { [info exists ::env(ROUTER_TIMING_HOOK)] } {
+  source $::env(ROUTER_TIMING_HOOK)
+}
+
 report_worst_slack -min -digits 4
 
 # Collect each class's endpoints from the census
