@@ -152,6 +152,7 @@ set candidates [open $out/candidates_$mode.tsv w]
 puts $candidates "class\tendpoint\tstartpoint\tthrough\tholds\thold_delay_ps\tslack_ps\tlaunch_leaf\tcapture_leaf"
 set ranked {}
 set unconstrained {}
+set held {}
 foreach class [lsort -unique [concat [dict keys $endpoints] [dict keys $buffers]]] {
   set rows {}
   set seen {}
@@ -181,6 +182,10 @@ foreach class [lsort -unique [concat [dict keys $endpoints] [dict keys $buffers]
         fail "no output pin on $buffer"
       }
       set path_end [lindex [find_timing_paths -path_delay min -through $output] 0]
+      if { $path_end == "" && [string match "*flop SE" $class] } {
+        lappend held $buffer/Y
+        continue
+      }
       if { $path_end == "" } {
         lappend unconstrained $buffer/Y
         continue
@@ -203,6 +208,12 @@ foreach class [lsort -unique [concat [dict keys $endpoints] [dict keys $buffers]
   puts "hold paths: $class, [llength $rows] endpoints, the most hold buffers on one path [lindex $rows 0 2]"
 }
 close $candidates
+# Count the buffers ahead of SE pins apart
+# Both modes hold scan_en by case analysis, so no hold path reaches SE there.
+# The flow leaves scan_en free and repairs its hold, which these buffers serve.
+if { [llength $held] > 0 } {
+  puts "hold paths: [llength $held] buffers ahead of SE pins are not timed in $mode, where scan_en is held constant"
+}
 if { [llength $unconstrained] > 0 } {
   fail "[llength $unconstrained] endpoints have no hold path, such as [lrange $unconstrained 0 2]"
 }
