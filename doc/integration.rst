@@ -63,11 +63,17 @@ Route ``clk`` to the four copies with equal arrival. The four-copy harness
 times the interface paths with the chip's clock taken as ideal at the four
 ``clk`` pins, so any skew between copies comes out of the 316 ps that each
 side of an abutted interface budgets. Inside a copy the clock reaches its
-registers 180 ps (FF) to 276 ps (SS) after the ``clk`` pin.
+registers 152 to 172 ps (FF) and 244 to 269 ps (SS) after the ``clk`` pin. The
+SRAMs are clocked 7 to 27 ps (FF) ahead of the registers that drive them, so
+the earliest arrival in a copy, which the Liberty model gives as the least
+latency of ``clk``, is an SRAM's, about 20 ps (FF) before the earliest
+register's.
 
 Port paths keep at least 6 ps of hold slack at FF beyond the 8 ps
 uncertainty, because abutted copies time hold a few ps worse than a copy
-alone.
+alone. The inputs' hold is repaired from that least latency rather than from
+the mean register arrival, so an input still meets hold at FF when the chip
+launches it at the model's least latency.
 
 Time the strip with one corner loaded a session. With several corners loaded
 the fast view takes the slow clock-to-output and hides hold misses.

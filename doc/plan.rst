@@ -396,12 +396,45 @@ The trial tree settled the budget differently from the plan. The tree builder,
 with LVT buffers and clock wires priced as M5, reached the farthest sinks in
 270 ps at SS without a trunk of its own, and each SRAM got a leaf buffer of its
 own beside its clock pin, which kept the macros inside the register spread.
-That tree was signed off: 276 ps insertion and 32 ps skew at SS on the final
-layout. The trunk of the plan was built afterwards in a trial on the same
+That tree was signed off in release 1.0: 276 ps insertion and 32 ps skew at SS
+on the final layout. The trunk of the plan was built afterwards in a trial on the same
 placement. It met every limit, but skew rose by 6 to 12 ps and FF hold fell
 from 13.1 to 7.8 ps, so the signed-off tree was kept. Note that the kit's M6 and
 M7 have no width of twice the minimum, so a trunk rule there must be stated as
 0.16 um wide with 0.072 um spacing (``runs/clock-trunk.rst``).
+
+The SRAMs are clocked ahead of the registers that drive them. Their inputs need
+50 ps of hold, about 35 ps more at FF than a register's clock-to-output and a
+short wire give, so a macro clocked with its registers needs a delay cell or
+more on almost every input. After the tree is built, each SRAM gets a buffer
+beside its clock pin, fed by a tap beside the tree cell nearest the pin. The
+clock tree stage tries the tree nets within 120 um of the pin, and the four tap
+sizes on the nearest ones, and keeps the one that puts the macro closest to
+35 ps ahead of the mean arrival at its launching registers at FF, on the
+placement's estimate. The advance costs the input paths setup slack, of which
+they keep more than 170 ps at SS, and the read paths gain it. The routed wires
+give less advance than the estimate, 7 to 27 ps at FF on the routed layout
+of release 1.1, and the project's clock report prints each SRAM's advance at
+every corner.
+
+==================== ============= ============= =============
+SRAM                 Advance, SS   Advance, TT   Advance, FF
+==================== ============= ============= =============
+beam buffer, panel 0 18.5 ps       11.3 ps       7.3 ps
+beam buffer, panel 1 34.6 ps       25.6 ps       20.0 ps
+beam buffer, panel 2 36.2 ps       30.4 ps       26.9 ps
+beam buffer, panel 3 33.5 ps       28.2 ps       25.0 ps
+averaging, part 0    40.8 ps       29.0 ps       22.6 ps
+averaging, part 1    30.9 ps       22.7 ps       18.4 ps
+averaging, part 2    39.1 ps       27.7 ps       21.5 ps
+==================== ============= ============= =============
+
+Insertion and skew with the macros counted stay within the limits. On the
+same layout they are 268.6, 206.4 and 172.1 ps of insertion and 53.6, 44.7
+and 40.4 ps of skew at SS, TT and FF. The SRAMs set the earliest clock arrival
+in the block, which the timing model states as its clock pin's least latency,
+so the ECO repairs the inputs' hold from that arrival rather than from the
+mean (see *Timing plan*).
 
 
 Power grid
@@ -458,10 +491,41 @@ is captured beside the macro pins after the beam select.
 The SRAM inputs need 50 ps of hold at every corner, 55 ps with the derate. The
 seven macros have 1,478 inputs between them (266 on each 256x256 macro, 138 on
 each 256x128 macro), so hold buffering at their pins can reach several thousand
-cells. You must keep room for it in the channels beside the pins.
+cells. Release 1.0 carried about 1,900 hold buffers at and ahead of these
+pins, and release 1.1, which clocks the macros ahead of their registers (see
+*Clock tree*), carries 266.
 
 SLVT cells may be at most 32 % of all cells, and LVT is unrestricted. Flip-flops
 and clock buffers are LVT.
+
+Hold is repaired with the kit's LVT delay cells ``HB1xp67`` to ``HB4xp67``
+alone. They give about half as much delay again for their area as a buffer,
+and plain buffers are barred while hold is repaired. The clock tree, global
+route and ECO steps each repair hold before and after setup. Each step aims at
+a margin that covers what hold slack at FF loses from that step until the
+next repair, and the last until sign-off. The losses are measured on the
+endpoints within 15 ps of a miss, and the project's hold drift report renews
+them on every sign-off. Input paths lose more than the rest between the clock
+tree and global route (6 ps on average), because the tree's estimate moves the
+mean arrival that their budgets count from, and 1 to 6 ps more between the ECO
+and sign-off. They have margins of their own, which hold the 6 ps that port
+paths need beyond the uncertainty. Outputs are aimed 6 ps beyond the others.
+
+============== ==================================== ====== ==============================
+Step           Loss measured, 90th percentile       Margin Margin of the inputs
+============== ==================================== ====== ==============================
+clock tree     2.8 to 3.5 ps to global route        3 ps   19 ps
+global route   0.2 ps to the routed wires, 0.4 ps   1 ps   11 ps
+               from there to sign-off
+ECO            0.4 ps to sign-off, 1.2 ps at worst  1 ps   4 ps, from the earliest clock
+============== ==================================== ====== ==============================
+
+The ECO counts the inputs from the earliest clock arrival in the block instead
+of the mean. The timing model gives that arrival as its clock pin's least
+latency, and a chip that balances its tree to it launches the block's inputs
+that much earlier. The earliest arrivals are the SRAMs' (see *Clock tree*).
+The clock tree and global route steps count from the mean, since their
+estimates put the SRAMs further ahead than the routed wires do.
 
 In ``shift`` the clock is 10 ns (100 MHz) and every port has half the period
 outside the block. ``scan_en`` is held by case analysis, low in ``func`` and high
@@ -475,8 +539,15 @@ About 10,000 flip-flops are scanned in 16 chains, about 625 to a chain, so one
 load takes 625 shift cycles (6.25 us). The kit's scan flip-flop has only an
 inverted output, so every flop in a chain inverts and a chain inverts as often as
 it is long. The hand-off states each chain's order and inversion. Chains are
-stitched by location after the first global placement, and none ends on the
-first reset stage. A shift simulation through every chain checks the stitching.
+stitched by location after the first global placement, and stitched again
+along the clock tree once it is built, so that consecutive flip-flops share a
+leaf or hang on sibling leaves and the hold repair needs almost no buffer on a
+scan input. The second stitch walks the tree depth first, prefers a next leaf
+clocked no later, cuts the walk into chains of 466 or 467 flip-flops, and keeps
+the reset and strap registers off the chain ends. Each database is checked
+against its own order: ``3_place_scan_chains.def`` for the placement and
+``scan_chains.def`` from the clock tree on, which the hand-off carries. A shift
+simulation through every chain checks the stitching.
 
 
 Verification figures
@@ -543,19 +614,28 @@ Figure                              Value                          Run
 =================================== ============================== =====================
 synthesized cells                   35,730 (7,463 flip-flops)      place-u87-repair
 placed cells, placement             38,967 besides 4,802 taps      make ci-flow
-placed cells, routed and ECO        46,199 besides 4,802 taps      signoff-first
+placed cells, release 1.0           46,199 besides 4,802 taps      release-1.0
+placed cells, release 1.1           42,145 besides 4,802 taps      signoff-hold-causes
+hold buffers, release 1.0 and 1.1   7,159 and 2,777                hold census
 ``LANES`` from trial synthesis      8                              place-u87-repair
 placed WNS at SS                    +48.4 ps, ideal clocks         make ci-flow
 =================================== ============================== =====================
 
-Eight lanes were kept. The routed layout at eight lanes holds 46,199 placed
-cells besides 4,802 taps (49,954 with them), against the planned 50,000.
-Sixteen lanes would add about 9,500 cells by the unit counts of the first
-synthesis (eight more lanes at 889 cells each and a second search at 2,369),
-and four lanes would remove about 4,700 (four lanes and half of the search).
-Both land further from 50,000. Only eight lanes were built, because the correlation
-array's interface carries one beam a cycle, so the other two counts are
-estimates from those unit counts.
+The routed layout of release 1.1 holds 42,145 placed cells at eight lanes, as
+sign-off counts them (tie cells in, taps out), and 46,947 with the taps.
+Sixteen lanes would add about 9,500 synthesized cells by the unit counts of
+the first synthesis (eight more lanes at 889 cells each and a second search
+at 2,369), and four lanes would remove about 4,700 (four lanes and half of the
+search). At release 1.1's 1.18 placed cells for each synthesized one, that is
+about 53,300 placed cells at sixteen lanes and 36,600 at four.
+
+Counted as sign-off counts them, sixteen lanes now come nearer the planned
+50,000 than eight, 3,300 over against 7,900 under, since the hold buffers fell
+by 4,382. Counted with the taps, which a larger die would need more of, eight
+lanes stay nearer. ``LANES`` stays 8 in release 1.1, whose RTL is that of
+release 1.0, and the count is listed as open. Only eight lanes were built,
+because the correlation array's interface carries one beam a cycle, so the
+other two counts are estimates from those unit counts.
 
 
 RTL freeze

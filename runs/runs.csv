@@ -27,3 +27,12 @@ scan-placement-order-cts,clock tree (scan chains in placement order),2.0,0.0,10.
 scan-restitch-cts,clock tree (scan chains re-stitched along the tree),4.4,0.0,10.0,not run,not run,6452,42613,scan-restitch.rst
 scan-placement-order-grt,global route (scan chains in placement order),14.7,0.0,10.0,0,not run,6759,45152,scan-restitch.rst
 scan-restitch-grt,global route (scan chains re-stitched along the tree),24.3,0.0,10.1,0,not run,6575,43911,scan-restitch.rst
+hold-release-1.0-flow,global route (release 1.0 flow),14.7,0.0,10.0,0,not run,6759,45152,hold-causes.rst
+hold-sram-clocks,global route (SRAMs clocked ahead),14.1,0.0,10.0,0,not run,6609,43510,hold-causes.rst
+hold-delay-cells,global route (and delay cells alone),15.8,0.0,10.0,0,not run,6443,42464,hold-causes.rst
+hold-restitch,global route (and chains re-stitched),42.7,0.0,10.2,0,not run,6367,41355,hold-causes.rst
+hold-flat-margins,ECO (three changes with 10 ps margins),54.7,0.0,13.5,0,0,6381,41597,hold-causes.rst
+hold-step-margins,make signoff (step margins; strip missed hold by 2.33 ps),23.8,0.0,9.0,0,0,6364,41564,hold-causes.rst
+hold-sram-bounded,ECO (no SRAM before the earliest register),not kept,not kept,not kept,0,0,6412,41897,hold-causes.rst
+hold-inputs-earliest-all,ECO (inputs from the earliest clock at every step),not kept,not kept,not kept,0,0,6433,42668,hold-causes.rst
+signoff-hold-causes,make signoff (inputs from the earliest clock at the ECO),33.0,0.0,8.6,0,0,6373,42145,hold-causes.rst
