@@ -36,3 +36,4 @@ hold-step-margins,make signoff (step margins; strip missed hold by 2.33 ps),23.8
 hold-sram-bounded,ECO (no SRAM before the earliest register),not kept,not kept,not kept,0,0,6412,41897,hold-causes.rst
 hold-inputs-earliest-all,ECO (inputs from the earliest clock at every step),not kept,not kept,not kept,0,0,6433,42668,hold-causes.rst
 signoff-hold-causes,make signoff (inputs from the earliest clock at the ECO),33.0,0.0,8.6,0,0,6373,42145,hold-causes.rst
+release-1.1,whole sign-off with the release bars (SIGNOFF PASS),33.0,0.0,8.6,0,0,6373,42145,release-1.1.rst
