@@ -44,7 +44,11 @@ SRAM clocks ahead
   323, the 691 buffers ahead of the correlation SRAMs' inverters among them.
   Skew with the macros counted rises from 28 to 71 ps at SS, within the 80 ps
   limit, and insertion falls by 6 ps. Setup at the SRAM inputs keeps more than
-  170 ps at SS.
+  170 ps at SS. On the final layouts at sign-off's SS parasitics, the worst
+  read path from a beam buffer SRAM gained 31.6 ps (388.3 to 419.9 ps) and
+  from an averaging SRAM 43.3 ps (522.4 to 565.7 ps), and the worst SRAM
+  input path has 198.6 ps, against 166.9 ps in release 1.0, since the other
+  changes gave those paths more than the advance took.
 
 Delay cells alone
   The repair uses ``HB1xp67`` to ``HB4xp67`` (LVT) with every buffer barred,
@@ -158,9 +162,21 @@ of them BUFx2 and BUFx4                5,440        30
 area                                   575.5 um2    195.3 um2
 ====================================== ============ ============
 
+Thirty BUFx2 and BUFx4 remain. The setup repair put them in when it mended
+hold misses of its own making with the buffers that were free, and 14 of them
+drive the inverters ahead of the correlation SRAMs.
+
 Of the 2,478 in the D class, 1,915 sit on the 593 input paths (1,673 at
 ``chain_west``, 242 at ``result_west``), which the ECO repairs from the
-earliest clock, and 403 at ``u_average.average``. The path reading of the
+earliest clock, and 403 at ``u_average.average``. The path reading of release
+1.0 found the input paths' need set by the 0.95 and 1.05 derates on about
+150 ps of insertion at the capturing register, which the port budget does not
+share, and release 1.1 adds the SRAMs' lead on the earliest clock. Neither is
+a matter of leaf grouping or of where the capturing flop stands, so no change
+to the tree or the placement was made for them. The input paths end with 55
+to 60 ps of hold at FF in the block's own view, 15 to 20 ps more than the ECO
+aims at (39.6 ps), because the clock tree and global route steps pad them
+first with margins measured from the mean. The path reading of the
 final layout (``make hold-paths``, 104 paths) puts 0.4 ps of need at zero
 slack on the 367 D endpoints launched by a register, against 437 buffers on
 them, so those buffers are what the clock tree and global route estimates
