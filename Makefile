@@ -11,6 +11,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/strip.mk
 include scripts/census.mk
+include scripts/power_census.mk
 
 # Sources and cells
 FLOW_HOME ?= /opt/orfs/flow
