@@ -1,0 +1,1 @@
+/^\$var .* step \[/s/ step / stride /
