@@ -1,6 +1,6 @@
 # Power census by register group
 
-.PHONY: power-census power-census-dump power-census-cases
+.PHONY: power-census power-census-dump power-census-cases power-census-split-case
 
 POWER_CENSUS_DEF ?= $(FINAL_DEF)
 POWER_CENSUS_SIGNOFF ?= $(SIGNOFF_OUT)
@@ -60,3 +60,18 @@ power-census-cases:
 	    echo "  passed, which it must not"; status=1; \
 	else grep '^FAIL' $$cases/missing.log | sed 's/^/  /'; fi; \
 	exit $$status
+
+# Census with one gated flip-flop moved onto the ungated tree, which must split its group by root
+POWER_CENSUS_SPLIT_CASE := tests/cases/power_census/split/moved_flop.def.sed
+
+power-census-split-case:
+	@mkdir -p $(POWER_CENSUS_OUT)/cases
+	@echo "Case $(POWER_CENSUS_SPLIT_CASE)"
+	@sed -f $(POWER_CENSUS_SPLIT_CASE) $(POWER_CENSUS_DEF) > $(POWER_CENSUS_OUT)/cases/moved_flop.def
+	@$(POWER_CENSUS) --def $(POWER_CENSUS_OUT)/cases/moved_flop.def --signoff $(POWER_CENSUS_SIGNOFF) \
+	    --dump $(POWER_CENSUS_DUMP) --out $(POWER_CENSUS_OUT)/cases/moved_flop.out > $(POWER_CENSUS_OUT)/cases/moved_flop.log 2>&1; \
+	status=$$?; rm -f $(POWER_CENSUS_OUT)/cases/moved_flop.def; \
+	[ $$status -eq 0 ] || { grep '^FAIL' $(POWER_CENSUS_OUT)/cases/moved_flop.log; exit 1; }
+	@awk -F'\t' '$$1 == "u_transform.row_real" { print "  " $$2 ": " $$3 " flip-flops, loads " $$5 " %"; roots++ } \
+	    END { if (roots != 2) { print "FAIL u_transform.row_real has " roots + 0 " clock roots, not 2"; exit 1 } }' \
+	    $(POWER_CENSUS_OUT)/cases/moved_flop.out/census.tsv

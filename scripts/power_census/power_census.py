@@ -18,6 +18,8 @@ GATE_MASTER = re.compile(r"ICGx\w*_ASAP7_75t_\w+$")
 TREE_MASTER = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 INDEX = re.compile(r"\[\d+\]")
+LAST_INDEX = re.compile(r"(.*)\[(\d+)\]$")
+RANGE = re.compile(r"\[(\d+):(\d+)\]$")
 PHYSICAL_MASTER = re.compile(r"(FILLER|DECAP|TAPCELL)")
 CLOCK_PORT = "clk"
 MACRO_GROUP = "SRAM clock pins"
@@ -145,6 +147,7 @@ class Dump:
         self.path = path
         self.scope = scope
         self.names = collections.defaultdict(set)
+        self.variables = {}
         self.clock = None
         self.header_lines = 0
 
@@ -167,6 +170,9 @@ class Dump:
                     self.clock = words[3]
                 if path.startswith(self.scope + "."):
                     self.names[INDEX.sub("", path[len(self.scope) + 1:])].add(words[3])
+                    bounds = RANGE.match(words[5])
+                    width = int(words[2])
+                    self.variables[path[len(self.scope) + 1:]] = (words[3], width, int(bounds.group(2)) if bounds else 0)
             elif words[0] == "$enddefinitions":
                 break
         else:
@@ -174,10 +180,31 @@ class Dump:
         if self.clock is None:
             raise Failure(f"{self.path} has no {self.scope}.{CLOCK_PORT}")
 
-    def read(self, groups, gates):
-        """Count the edges after which each group changed, and the edges at which each gate was open."""
+    def locate(self, flop):
+        """Dump variable and bit offset of one flip-flop, by its name without the cell suffix."""
+        match = LAST_INDEX.match(flop)
+        if match and match.group(1) in self.variables:
+            code, width, low = self.variables[match.group(1)]
+            offset = int(match.group(2)) - low
+            if 0 <= offset < width:
+                return code, width, offset
+        if flop in self.variables and self.variables[flop][1] == 1:
+            return self.variables[flop][0], 1, 0
+        raise Failure(f"flip-flop {flop} of a group split by clock root has no bit in the dump {self.path}")
+
+    def read(self, groups, gates, split_bits):
+        """Count the edges after which each group changed, and the edges at which each gate was open.
+
+        Groups split by clock root are counted apart, bit by bit, as split_bits lists them."""
         with open(self.path) as handle:
             self.read_header(handle)
+            bit_owners = collections.defaultdict(list)
+            for key, names in split_bits.items():
+                for name in names:
+                    code, width, offset = self.locate(name)
+                    bit_owners[code].append((key, width, offset))
+            split_change = {key: 0 for key in split_bits}
+            split_loads = collections.Counter()
             owners = collections.defaultdict(list)
             for number, name in enumerate(groups):
                 codes = self.names.get(name)
@@ -222,8 +249,12 @@ class Dump:
                         if last_change[number] != edges:
                             last_change[number] = edges
                             loads[number] += 1
+                    for key, width, offset in bit_owners.get(code, ()):
+                        if split_change[key] != edges and bit(previous, width, offset) != bit(value, width, offset):
+                            split_change[key] = edges
+                            split_loads[key] += 1
 
-            wanted = set(owners) | enable_codes | {self.clock}
+            wanted = set(owners) | set(bit_owners) | enable_codes | {self.clock}
             for number, line in enumerate(handle, self.header_lines + 1):
                 first = line[:1]
                 if first == "#":
@@ -249,7 +280,12 @@ class Dump:
             raise Failure(f"{self.path} holds no rising edge of {CLOCK_PORT}")
         self.edges = edges
         self.end_time = time
-        return loads, opened
+        return loads, opened, split_loads
+
+
+def bit(value, width, offset):
+    text = value.rjust(width, "0")
+    return text[width - 1 - offset] if offset < len(text) else "0"
 
 
 def percent(part, whole):
@@ -386,9 +422,17 @@ def run(options):
     groups = sorted({key[0] for key in sinks})
     gate_names = sorted(plain(gate) for gate in gates)
     print(f"power census: reading {options.dump} for {len(groups)} groups and {len(gate_names)} gates")
+    roots_of = collections.defaultdict(set)
+    for group, root in sinks:
+        roots_of[group].add(root)
+    split_bits = collections.defaultdict(list)
+    for flop in flops:
+        if len(roots_of[flop_key[flop][0]]) > 1:
+            split_bits[flop_key[flop]].append(FLOP_SUFFIX.sub("", plain(flop)))
     dump = Dump(options.dump, options.scope)
-    loads, opened = dump.read(groups, gate_names)
+    loads, opened, split_loads = dump.read(groups, gate_names, split_bits)
     load_of = dict(zip(groups, loads))
+    key_loads = {key: split_loads[key] if key in split_bits else load_of[key[0]] for key in sinks}
     print(f"power census: {dump.edges} rising edges of {CLOCK_PORT} in {dump.end_time} time units")
 
     # Lay out the rows, largest first
@@ -399,7 +443,7 @@ def run(options):
         is_macro = group == MACRO_GROUP
         rows.append({"group": group, "root": root, "flops": 0 if is_macro else sinks[key],
                      "pins": macro_pins if is_macro else sinks[key],
-                     "load": None if is_macro else percent(load_of[group], dump.edges),
+                     "load": None if is_macro else percent(key_loads[key], dump.edges),
                      "open": None if root == CLOCK_PORT else percent(opened[root], dump.edges),
                      "sequential": line["sequential"] * 1e3, "gate": line["gate"] * 1e3,
                      "tree": line["tree"] * 1e3, "clock": line["clock"] * 1e3,
@@ -412,8 +456,7 @@ def run(options):
         masters_of[flop_key[flop]].append(design["components"][flop]["master"])
     idle_samples = collections.defaultdict(list)
     for flop in flops:
-        group, root = flop_key[flop]
-        if root == CLOCK_PORT and load_of[group] == 0:
+        if flop_key[flop][1] == CLOCK_PORT and key_loads[flop_key[flop]] == 0:
             idle_samples[design["components"][flop]["master"]].append(table[plain(flop)]["total"])
     idle = {master: sum(values) / len(values) for master, values in idle_samples.items()}
     for row in rows:
