@@ -23,7 +23,7 @@ the build folder of that run, you repeat it with::
         POWER_CENSUS_DEF=$REL/flow/results/asap7/kumquat_bsel/base/7_eco.def \
         POWER_CENSUS_SIGNOFF=$REL/signoff/kumquat_bsel
 
-The dump took 4 s, the census 9 s and the cases 25 s. The census writes
+The dump took 2 s to build and run, the census 9 s and the cases 25 s. The census writes
 ``census.tsv``, ``leakage.tsv`` and ``census.txt`` to
 ``build/power_census/release-1.1``.
 
@@ -42,8 +42,9 @@ lane, which is the group's count divided by six or by two.
 
 Every flip-flop's clock pin is traced through buffers and inverters to the
 ``clk`` port or to the GCLK output of a clock gate, whose instance names the
-root. A group whose flip-flops had several roots would be split by root, but
-no group of this layout is.
+root. A group whose flip-flops have several roots is split by root, and the
+loads of each part are then counted from its own bits. No group of this
+layout is split.
 
 A group loads in a cycle when, after a rising edge of ``clk``, at least one of
 its bits differs from its value before the edge. A gate is open in a cycle
@@ -269,13 +270,26 @@ it must::
 A harmless edit added as a further case made the target fail with ``passed,
 which it must not``, and was taken out again.
 
+``make power-census-split-case`` moves the clock pin of one flip-flop of
+``u_transform.row_real`` from the first transform gate onto the leaf of
+``u_chain.chain_west[0]``. The group must then stand in two rows::
+
+    Case tests/cases/power_census/split/moved_flop.def.sed
+      u_transform.u_stage1_gate.u_cell: 287 flip-flops, loads 2.629 %
+      clk: 1 flip-flops, loads 1.352 %
+
+The moved bit (bit 1 of ``row_real[0][3]``) changes after 1,335 of the
+98,732 edges, which a separate reading of the dump confirmed. With no edit
+(``POWER_CENSUS_SPLIT_CASE=/dev/null``) the target fails::
+
+    FAIL u_transform.row_real has 1 clock roots, not 2
+
 Not checked
 -----------
 
 The loads come from the RTL run of the workload, not from the netlist run
 that sign-off's power used. Both run the same 98,732 cycles, and the gates
-agree cycle for cycle, but the loads of ungated groups were not compared with
-sign-off's activity. A group split by clock root would get the load of its
-whole register, because the dump is read by register, and no layout so far
-has such a group, so that path has not run. The power of unchanged data is
+agree in their number of open cycles, but the loads of ungated groups were
+not compared with sign-off's activity. The split of a group by root has run
+only on the edited layout of the split case. The power of unchanged data is
 an estimate from 68 flip-flops of one cell, as stated above.
