@@ -23,8 +23,8 @@ the build folder of that run, you repeat it with::
         POWER_CENSUS_DEF=$REL/flow/results/asap7/kumquat_bsel/base/7_eco.def \
         POWER_CENSUS_SIGNOFF=$REL/signoff/kumquat_bsel
 
-The dump took 2 s to build and run, the census 9 s and the cases 25 s. The census writes
-``census.tsv``, ``leakage.tsv`` and ``census.txt`` to
+The dump took 2 s to build and run, the census 9 s and the cases 25 s. The
+census writes ``census.tsv``, ``leakage.tsv`` and ``census.txt`` to
 ``build/power_census/release-1.1``.
 
 Method
@@ -187,17 +187,15 @@ Where the power sits
 Every group loads in fewer than half of the cycles. The chain carries a beat
 in 10.5 % of the cycles, and its registers load in 21.0 %, when a beat enters
 and when it leaves. The fill's subband tally loads in 19.5 %, and every other
-group in 8.4 % or less. The 4,427
-flip-flops of the 130 ungated groups draw 6.387 mW of sequential power and
-2.856 mW of clock power. The 3,036 flip-flops of the 22 gated groups draw
+group in 8.4 % or less. The 4,427 flip-flops of the 130 ungated groups draw
+6.387 mW of sequential power and 2.856 mW of clock power. The 3,036 flip-flops of the 22 gated groups draw
 0.196 mW and 0.083 mW, about 0.07 uW of sequential power a flip-flop against
 1.44 uW for an ungated one.
 
 Most of the ungated power is drawn by clock pins. The 68 ungated flip-flops
-that never load (the overrun bits of fill, drain and correlation and four
-status bits) draw
-1.389 uW each on average, and that figure is taken as the power of a
-flip-flop whose data does not change. By it, 5.975 mW of the 6.291 mW of the
+that never load (the overrun bits of fill, drain and correlation, and four
+status bits) draw 1.389 uW each on average, and that figure is taken as the
+power of a flip-flop whose data does not change. By it, 5.975 mW of the 6.291 mW of the
 ungated groups that use only ``SDFHx1`` cells is drawn with unchanged data,
 and their clock tree share comes on top of that. The figure is an estimate,
 and it exceeds the measured power of a few groups (the averaging registers
@@ -230,15 +228,17 @@ powers, about 190                              (powers 0.5 %), for 0.39 mW.
 Lanes' sums, first_sum,           415          Fewer. First and second sums 136
 input_samples, samples and                     each, input and buffer samples 64
 report, about 450                              each, report fields 15. They load in
-                                               8.3 % (report 0.0 %), for 0.86 mW.
+                                               8.3 % (report fields below 0.1 %),
+                                               for 0.86 mW.
 Drain, fill and occasion control, 283          More, with the fill's beat counters
 about 200, mostly idle                         (112). Without them 171. All load in
                                                8.3 % or less except the subband
                                                tally (19.5 %), for 0.56 mW.
-A drain runs about 4,178 of every 8.3 %        Confirmed for one symbol. The lanes
-39,481 cycles                                  load in 8,192 cycles, two drains of
-                                               4,096 reads, but the run holds two
-                                               drains in two and a half symbols.
+A drain runs about 4,178 of every 8.3 %        Confirmed. A drain reads for 4,096
+39,481 cycles                                  cycles, and the lanes load in 8,192
+                                               cycles of the run. The run holds two
+                                               drains in two and a half symbols, so
+                                               the share is 8.3 % and not 10.6 %.
 A copy's own beat once in 36      once in 38   The transform gates open in 2,596
 cycles                                         cycles, one per beat. Beats come
                                                every 36 cycles during a fill and the
