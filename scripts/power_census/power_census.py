@@ -284,8 +284,7 @@ class Dump:
 
 
 def bit(value, width, offset):
-    text = value.rjust(width, "0")
-    return text[width - 1 - offset] if offset < len(text) else "0"
+    return value.rjust(width, "0")[width - 1 - offset]
 
 
 def percent(part, whole):
@@ -399,7 +398,7 @@ def run(options):
     for key, line in group_power.items():
         line["clock"] = line["gate"] + line["tree"]
 
-    # Class every instance as sign-off's split does
+    # Sort every instance into sign-off's kinds
     clock_cells = {plain(name) for name in list(downstream) + gates}
     flop_names = {plain(name) for name in flops}
     kind_of = {}
@@ -480,7 +479,7 @@ def run(options):
         checks.append((f"{field} power", sum(sums[kind][field] for kind in KINDS) * 1e3,
                        figures[f"{field}_power_mw"]))
 
-    # Leakage by threshold voltage
+    # Sum the leakage by threshold voltage
     leakage = collections.Counter()
     cells_by_vt = collections.Counter()
     for row in table.values():
