@@ -260,10 +260,12 @@ well under the 7,200 um² planned. At 54 % the core is therefore smaller than
 planned: 103.8 x 368.6 um inside a die of 105.9 x 370.8 um (run
 ``place-u87-repair``).
 
-The floorplan script sizes the die from the synthesized cell area by the same
-arithmetic, trying widths on the site grid for the core that comes nearest
-54 %. If the outline moves, the ingress and buffer bands below keep their
-coordinates and the egress band takes the rest of the height.
+The floorplan script sized the die from the synthesized cell area by the same
+arithmetic, trying widths on the site grid for the core that came nearest
+54 %. Since RTL freeze the uplink floorplan holds that outline, so the script
+now takes it as fixed (105.948 x 370.818 um) and reports the starting
+utilization that results. The ingress and buffer bands below have fixed
+coordinates, and the egress band takes the rest of the height.
 
 
 Floorplan
@@ -436,6 +438,178 @@ in the block, which the timing model states as its clock pin's least latency,
 so the ECO repairs the inputs' hold from that arrival rather than from the
 mean (see *Timing plan*).
 
+Clock gating
+~~~~~~~~~~~~
+
+Most flip-flops outside the repeaters hold their data for most of the
+workload. A drain runs about 4,178 of every 39,481 cycles, and a copy's own
+beat comes once in 36 cycles, but a register on ``clk`` burns its clock-pin
+power in every cycle. Release 1.1 gates seven banks, in the transform and in
+the correlation sums, averaging capture and select. Release 1.2 puts ten more
+gates of the ``clock_gate`` wrapper in front of the register groups below.
+Each gate's test enable is ``scan_en``, as for the first seven, so every gate
+is open in scan shift. The registers behind the new gates stay on the scan
+chains.
+
+A gate's enable covers every cycle in which its registers could take a new
+value. Two kinds of enable are used:
+
+* Registers that release 1.1 already loads under an enable get a gate with
+  that enable, or with a wider one while the register keeps its own
+  condition. The register then takes exactly the values it did, cycle by
+  cycle and from any state.
+* Pipeline registers that release 1.1 loads in every cycle from registers
+  that change only when valid data moves get a gate that opens in every
+  cycle in which one of their inputs took a new value in the cycle before.
+  Those cycles are marked by valid bits that the pipeline already carries.
+  These gates are also open while ``reset`` is high and for six cycles after
+  it, because data in flight when a reset starts still reaches them while the
+  reset has already cleared the valid bits that mark it. Six cycles cover the
+  deepest of these pipelines, the search. From then on each of these
+  registers holds exactly what it would hold on ``clk``, through later resets
+  of any length.
+
+=================== ================= ===== ========================================== =====
+Gate                Unit              Flops Enable                                     Kind
+=================== ================= ===== ========================================== =====
+``u_stream_gate``   correlation array 1,115 ``sample_valid | input_valid |             valid
+                                            lane_valid[0] | reset_recent``
+``u_accumulator``   correlation array 336   ``lane_valid[1] & !lane_last[1]``          own
+``_gate``
+``u_drain_gate``    correlation array 44    ``reset | sample_valid &                   own
+                                            sample_drain_start``
+``u_update_gate``   averaging         768   ``sum_valid | capture_valid |              valid
+                                            delay_valid[0] | delay_valid[1] |
+                                            tag_changed | reset_recent``
+``u_search_gate``   codebook search   401   ``load | running | stage_valid[1..4] |     valid
+                                            reset_recent``
+``u_queue_gate``    result merger     124   ``place | accept``                         own
+``u_tally_gate``    fill control      128   ``reset | tally_valid``                    own
+``u_waiting_gate``  drain sequencer   44    ``close_accept | snapshot_valid``          own
+``u_context_gate``  drain sequencer   44    ``reset | launch``                         own
+``u_sample_gate``   beam buffer       64    ``select_valid``                           own
+=================== ================= ===== ========================================== =====
+
+The groups behind each gate are these:
+
+* ``u_stream_gate``: the registered stream (``input_samples`` and its five
+  tags) and both stages of all eight lanes (``low_product``, ``high_product``,
+  ``first_sum``, ``second_sum``). The stream's samples are new one cycle
+  after ``sample_valid``, and its tags one cycle later still, because they
+  follow the read index and not the read, so the enable takes
+  ``sample_valid`` and ``input_valid``. The lanes' products follow
+  ``input_samples`` and their sums follow the products, which ``input_valid``
+  and ``lane_valid[0]`` mark.
+* ``u_accumulator_gate``: the sixteen 21-bit accumulators, with release
+  1.1's own enable.
+* ``u_drain_gate``: the array's copy of the drain context (exponent, restart,
+  occasion, complete and overrun flags).
+* ``u_update_gate``: ``step`` and ``adjusted``. ``step`` follows the beam's
+  sums (new when ``sum_valid`` is high), the stored R (new one cycle after
+  ``capture_valid``, when ``delay_valid[0]`` is high) and the exponent tag
+  (new one cycle after the tag loads, when ``lane_valid[0] & lane_last[0]``).
+  ``adjusted`` follows R and ``step``, one cycle later again.
+  ``tag_changed`` is ``lane_valid[0] & lane_last[0] | lane_valid[1] &
+  lane_last[1]``, which the array passes in with ``reset_recent``, the reset
+  or any of its last six cycles.
+* ``u_search_gate``: the rotation selects, the four pair and power sums, the
+  four scores, the lower, upper and candidate picks, the stage tags, the held
+  beam and the running best. The group counter steps while ``running`` is
+  high, and each stage follows the one before by a cycle, which
+  ``stage_valid[1]`` to ``stage_valid[4]`` mark. The held beam and the
+  running best keep their own conditions inside the gate.
+* ``u_queue_gate``: both queue entries, each with its own condition inside.
+* ``u_tally_gate``: the per-subband beat counts and overrun bits.
+* ``u_waiting_gate``: the waiting occasion's number, k, restart and its
+  complete and overrun flags, each with its own condition inside.
+* ``u_context_gate``: the drain sequencer's context of the running drain.
+* ``u_sample_gate``: the 64-bit samples beside the beam buffer.
+
+With the new gates and the six bits of reset history, 6,104 of the 7,469
+flip-flops are gated (82 %, against 41 % of 7,463 in release 1.1). These stay
+on ``clk``:
+
+=================================== ===== ======== =====================================
+Registers                           Flops Power    Reason
+=================================== ===== ======== =====================================
+chain repeater, west and east       1,056 2.47 mW  the outputs count in every cycle
+result merger ``result_west`` and   130   0.26 mW  the outputs count in every cycle
+``result_out``
+control groups of 1 to 16           179   0.35 mW  70 groups with nearly as many
+flip-flops (valid bits, counters,                  enables, none above 0.03 mW, and
+tags, settings, reset and strap                    each gate adds a subtree for the
+registers)                                         tree to balance
+=================================== ===== ======== =====================================
+
+Powers are those of the power census of release 1.1 (``runs/power-census-1.1.rst``),
+with each group's share of the clock tree. The census finds every group
+loading in fewer than half of the workload's cycles, the repeaters in 21 %
+(chain) and 2 % (result), and every group behind a new gate in under 10 %.
+The SRAMs' clock pins stay ungated, because sign-off counts each macro at no
+less than 3.0 or 1.5 mW for the IR drop in any case, and a gate would undo
+their clock advance.
+
+The groups behind the new gates draw 6.16 mW in release 1.1, 4.23 mW in their
+flip-flops and 1.93 mW as their share of the tree, almost all of it while
+their data is unchanged. A gated flip-flop of release 1.1 draws about 0.07 uW
+against 1.44 uW on ``clk``, so the new gates should take the block from
+33.00 mW to about 28 mW at the workload (an estimate, since the tree above
+the gates keeps toggling), against the 31.5 mW that release 1.2 must reach.
+
+Each gate is a standard cell that the placer puts among its registers. Its
+clock pin is a sink of the main tree, and the tree builder builds a subtree
+from its output and balances it against the other sinks. The gated groups lie
+where their units lie: the sample register, stream and lanes in the buffer
+band's central channel, the accumulators, averaging and search around the
+correlation macros in the egress band, the merger beside its result pins,
+and the fill and drain control in the ingress band. The limits on insertion
+(350 ps) and skew (80 ps) hold across gated and free subtrees, with the macros
+counted, at SS, TT and FF, and the clock report prints them as before.
+
+An SRAM's clock tap is taken only from the ungated tree, because a tap behind
+a gate would clock the macro only while that gate is open and would add the
+gate's delay to its clock. The clock tree stage walks the tree from ``clk``
+through buffers alone when it looks for nets near a macro, and the clock
+report fails when a clock gate lies on any macro's clock path.
+
+The enables hold for the eight lanes that are built. At four lanes the
+products change on a second cycle without new samples, and the stream's
+enable would need that cycle as well.
+
+An enable must reach its gate before the clock edge there. The gate's clock
+arrives one subtree earlier than the leaves that launch the enable, about 60
+to 100 ps at SS, or about 120 ps with the 5 % derates on both clocks. Every
+enable is an OR of register outputs and of the reset tree, at most four
+levels of logic, so the check at SS leaves about 500 ps:
+
+======================================== ========
+Clock-gating setup at SS                 Estimate
+======================================== ========
+period less uncertainty                  877 ps
+gate's clock ahead of the launch         120 ps
+clock to output and four levels          140 ps
+reset tree beyond a leaf                 60 ps
+gate's setup                             30 ps
+slack                                    527 ps
+======================================== ========
+
+Sign-off times each gate's enable against its clock pin as a setup and hold
+check in both modes.
+
+The gated RTL must behave as release 1.1's at every port and in every cycle,
+and the project proves it against the frozen RTL (``8412c9f``) register by
+register, with the gates read as enables. Registers with their own kind of
+enable are compared from any state. A valid-marked register differs from its
+frozen partner in a state that the design never reaches, such as new inputs
+with the valid bits clear, so these registers are compared in every cycle
+after the first reset, as a sequential proof.
+
+The static IR drop is computed from the workload's average power. During a
+drain the gated groups clock in almost every cycle, as every flip-flop did in
+release 1.1, so the drop during a drain is at most release 1.1's (0.77 % on
+VDD and 0.73 % on VSS against the block's 1 %), while the macros, which draw
+most of the current, are counted at their full power in either case.
+
 
 Power grid
 ----------
@@ -535,8 +709,8 @@ in ``shift``.
 Scan
 ----
 
-About 10,000 flip-flops are scanned in 16 chains, about 625 to a chain, so one
-load takes 625 shift cycles (6.25 us). The kit's scan flip-flop has only an
+The 7,469 flip-flops are scanned in 16 chains of 466 or 467, so one load
+takes 467 shift cycles (4.67 us). The kit's scan flip-flop has only an
 inverted output, so every flop in a chain inverts and a chain inverts as often as
 it is long. The hand-off states each chain's order and inversion. Chains are
 stitched by location after the first global placement, and stitched again
