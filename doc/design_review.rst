@@ -180,3 +180,86 @@ Points left unchanged
      - Sign-off's figures count only the registers of one level and not the
        macros' clock pins. The project's own clock tree report measures them,
        macros included, at every corner.
+
+Clock gating review
+-------------------
+
+The clock gating of release 1.2 changes the clock structure, so its plan
+(*Kumquat-BSEL design plan*, section Clock gating) was reviewed in the same
+way, by a reviewer who got only the requirements and the plan. Rows GR-1 to
+GR-6 are its findings. The reviewer found the enables sound in every case
+worked through (reset in mid-drain, a drain held by a write, back-to-back
+reports, the last beam of a drain, the first cycle after reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GR-1
+     - high
+     - An SRAM's clock tap is taken from a tree net within 120 um of its pin,
+       and the gated sample, fill and drain registers lie beside the beam
+       buffer. A tap below ``u_sample_gate`` would clock panel 0 only in the
+       cycle after a read, so fill writes outside a drain and the first read
+       of each drain would be lost, and the gate's delay would undo the
+       advance.
+     - The tap search walks the tree from ``clk`` through buffers alone, so
+       it never takes a gated net, and the clock report fails when a clock
+       gate lies on a macro's clock path.
+     - clock report at SS, TT and FF and its gated-macro case; sign-off's
+       testbench on the final netlist
+   * - GR-2
+     - medium
+     - A valid-marked register's next state is ``en ? d : q`` against release
+       1.1's ``d``, which differ in unreachable states, so a one-to-one
+       comparison fails. After a one-cycle reset with ``sample_valid`` high,
+       ``input_samples`` loads while reset clears ``input_valid``, and the
+       lanes' products then differ from release 1.1's from the second cycle
+       on.
+     - The valid-marked gates stay open for six cycles after every reset
+       cycle (``reset_recent``), and these registers are proved equal by a
+       sequential proof from the first reset, the rest one to one.
+     - ``make gating-proof`` and its case with a missing load
+   * - GR-3
+     - low
+     - The floorplan sized the die from the synthesized area, and 21.5 um² of
+       cells move the width by one site, so the gated netlist would have moved
+       the outline that the uplink floorplan holds.
+     - The floorplan takes the outline as fixed and reports the starting
+       utilization.
+     - CI floorplan check (outline and utilization)
+   * - GR-4
+     - low
+     - The static IR drop is computed from the workload's average power, in
+       which the gated groups clock in about 8 % of cycles, but in a drain
+       they clock in almost every cycle.
+     - The plan bounds the drop in a drain by release 1.1's, in which every
+       flip-flop clocked in every cycle, and the macros are counted at full
+       power in both.
+     - sign-off IR drop of release 1.1 and 1.2
+   * - GR-5
+     - low
+     - Leaving the small control groups on ``clk`` was said to save as much
+       as a gate costs, but a 31-flop group idle outside drains saves about
+       28 clock pins a cycle against one gate.
+     - The plan gives the real reason (70 groups with nearly as many enables,
+       0.35 mW in all by the census) and the figure.
+     - power census of release 1.2
+   * - GR-6
+     - low
+     - The plan placed the lanes in the egress band while the floorplan puts
+       them in the buffer band's channel, named two gates ``u_context_gate``,
+       and gave about 625 flip-flops a chain where the chains hold 466 or 467.
+     - Corrected in the plan, and the array's gate is ``u_drain_gate``.
+     - none (text)
+
+Points the reviewer could not check from the plan alone are covered
+elsewhere: whether each own enable is exactly release 1.1's and whether the
+read index changes only in read cycles (``make gating-proof``), insertion and
+skew with the new gates (clock report), and the timing models' least clock
+latency (model agreement on the four-instance harness).
