@@ -127,13 +127,21 @@ clock-report: $(RESULTS)/4_cts.odb
 	        $(router) scripts/clock_tree_report.tcl || exit 1; \
 	done
 
-# Clock report on a layout with one macro clock pin left open, which must fail
+# Clock report on a layout with one macro clock pin left open, and on one with a
+# macro behind a clock gate, each of which must fail
 clock-report-case:
 	@if CLOCK_CORNER=SS CLOCK_DESIGN=tests/cases/clock/unclocked_macro.def \
 	    CLOCK_SDC=tests/cases/clock/unclocked_macro.sdc $(router) scripts/clock_tree_report.tcl \
 	    > $(FLOW_DIR)/clock_case.log 2>&1; then \
 	    echo "clock report passed the unclocked macro, which it must not"; exit 1; \
 	else echo "clock report failed the unclocked macro, as it must"; fi
+	@if CLOCK_CORNER=SS CLOCK_DESIGN=tests/cases/clock/gated_macro.def \
+	    CLOCK_SDC=tests/cases/clock/unclocked_macro.sdc $(router) scripts/clock_tree_report.tcl \
+	    > $(FLOW_DIR)/clock_gated_case.log 2>&1; then \
+	    echo "clock report passed the gated macro, which it must not"; exit 1; \
+	elif grep -q "clock gate sample_gate lies on the clock path of panel_memory_0" $(FLOW_DIR)/clock_gated_case.log; then \
+	    echo "clock report failed the gated macro, as it must"; \
+	else echo "clock report failed the gated macro for another reason"; tail -3 $(FLOW_DIR)/clock_gated_case.log; exit 1; fi
 
 # Global route, stopped by the router on any overflow
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl) flow/hold_repair.tcl

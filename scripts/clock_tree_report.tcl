@@ -78,6 +78,37 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if { [llength $macros] != $macro_count } {
   error "clock report: [llength $macros] macros, not $macro_count"
 }
+
+# Refuse a clock gate on a macro's clock path
+# A macro behind a gate is clocked only while the gate is open.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  set path {}
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      error "clock report: clock gate [$driver getName] lies on the clock path of [$inst getName]"
+    }
+    set input [$driver findITerm A]
+    if { $input == "NULL" } {
+      error "clock report: [$driver getName] ($master) on the clock path of [$inst getName] is no buffer"
+    }
+    set net [$input getNet]
+  }
+}
+puts "clock report: no clock gate on a macro's clock path"
 puts "clock report: [llength $registers] register and [llength $macros] macro clock pins"
 
 # Search the arrivals
