@@ -5,6 +5,7 @@ module beam_buffer
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     test_enable,
   input  logic                     write_valid,
   input  logic [1:0]               write_panel,
   input  logic [7:0]               write_address,
@@ -32,6 +33,7 @@ module beam_buffer
   logic                select_last;
   logic                select_start;
   logic [PANELS*16-1:0] selected;
+  logic                sample_clock;
 
   // Word 16 * subband + subcarrier of the subband
   assign read_address = {read_index[11:8], read_index[3:0]};
@@ -92,10 +94,15 @@ module beam_buffer
   end
 
   // Read data is unknown after an idle cycle, so only a read in flight is captured.
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      samples <= selected;
-    end
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    samples <= selected;
   end
 
   // No macro sees a write and a drain read in one cycle

@@ -3,6 +3,8 @@
 module codebook_search (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 test_enable,
+  input  logic                 reset_recent,
   input  logic                 load,
   input  logic [3:0]           beam,
   input  logic [15:0][23:0]    values,
@@ -24,6 +26,7 @@ module codebook_search (
   localparam int PAIR_13 = 4;
   localparam int PAIR_23 = 5;
 
+  logic                 search_clock;
   logic                 running;
   logic [3:0]           group;
   logic [3:0]           held_beam;
@@ -98,7 +101,18 @@ module codebook_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the pipeline while no beam is searched
+  // Each stage follows the one before by a cycle, so the gate stays open until the group's last stage has
+  // moved.
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (load || running || stage_valid[1] || stage_valid[2] || stage_valid[3] || stage_valid[4] ||
+                  reset_recent),
+    .test_enable (test_enable),
+    .gated_clk   (search_clock)
+  );
+
+  always_ff @(posedge search_clock) begin
     if (load) begin
       held_beam <= beam;
     end
@@ -115,7 +129,7 @@ module codebook_search (
     next_rotation[4] = 2'd1 - next_group[3:2];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     for (int r = 0; r < 5; r++) begin
       choose_imaginary[r] <= next_rotation[r][0];
       invert[r] <= next_rotation[r][0] ^ next_rotation[r][1];
@@ -146,7 +160,7 @@ module codebook_search (
 
   // Sum the common and the two panel-1 parts
   // Each inverted term still needs its one, which the carries add back.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     powers <= power_sum;
     common <= term[0] + term[1] + term[2] + 27'(carries[0]);
     pair_even <= term[3] + term[4] + term[5] + 27'(carries[1]);
@@ -156,7 +170,7 @@ module codebook_search (
   // Score the four hypotheses of the group
   assign base = 28'(powers) + (28'(common) <<< 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     score[0] <= base + (28'(pair_even) <<< 1);
     score[1] <= base + (28'(pair_odd) <<< 1);
     score[2] <= base - (28'(pair_even) <<< 1);
@@ -164,7 +178,7 @@ module codebook_search (
   end
 
   // Keep the lower hypothesis unless the upper one is strictly greater
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     if (score[1] > score[0]) begin
       lower_score <= score[1];
       lower_digit <= 2'd1;
@@ -181,7 +195,7 @@ module codebook_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     if (upper_score > lower_score) begin
       candidate_score <= upper_score;
       candidate_digit <= upper_digit;
@@ -198,16 +212,21 @@ module codebook_search (
     end else begin
       stage_valid[1] <= running;
     end
-    stage_first[1] <= held_beam == 4'd0 && group == 4'd0;
-    stage_final[1] <= held_beam == 4'd15 && group == 4'd15;
-    stage_beam[1] <= held_beam;
-    stage_group[1] <= group;
     for (int n = 2; n <= 4; n++) begin
       if (reset) begin
         stage_valid[n] <= 1'b0;
       end else begin
         stage_valid[n] <= stage_valid[n - 1];
       end
+    end
+  end
+
+  always_ff @(posedge search_clock) begin
+    stage_first[1] <= held_beam == 4'd0 && group == 4'd0;
+    stage_final[1] <= held_beam == 4'd15 && group == 4'd15;
+    stage_beam[1] <= held_beam;
+    stage_group[1] <= group;
+    for (int n = 2; n <= 4; n++) begin
       stage_first[n] <= stage_first[n - 1];
       stage_final[n] <= stage_final[n - 1];
       stage_beam[n] <= stage_beam[n - 1];
@@ -216,7 +235,7 @@ module codebook_search (
   end
 
   // Update the running best
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     if (stage_valid[4]) begin
       if (stage_first[4] || candidate_score > best_score) begin
         best_score <= candidate_score;

@@ -32,6 +32,13 @@ module correlation_array (
   logic [3:0]            input_subband;
   logic [3:0]            input_beam;
 
+  logic [5:0]            reset_history;
+  logic                  reset_recent;
+  logic                  stream_clock;
+  logic                  context_clock;
+  logic                  accumulator_clock;
+  logic                  tag_changed;
+
   logic [2:0]            drain_exponent;
   logic                  drain_restart;
   logic [7:0]            drain_occasion;
@@ -84,6 +91,28 @@ module correlation_array (
     end else begin
       input_valid <= sample_valid;
     end
+  end
+
+  // Keep the gates of the pipelines open for six cycles after reset
+  // Data in flight when reset starts still reaches these registers, while reset has already cleared the
+  // valid bits that mark it. Six cycles cover the deepest pipeline, the search.
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[4:0], reset};
+  end
+
+  assign reset_recent = reset || (reset_history != '0);
+
+  // Gate the stream and the lanes while no sample moves
+  // The samples are new after sample_valid and their tags a cycle later, because the tags follow the read
+  // index. The lanes' two stages follow one and two cycles behind.
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (sample_valid || input_valid || lane_valid[0] || reset_recent),
+    .test_enable (test_enable),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
     input_first <= sample_first;
     input_last <= sample_last;
     input_drain_start <= sample_drain_start;
@@ -95,14 +124,21 @@ module correlation_array (
   // Hold the drain context
   // The context loads with the first sample of a drain, a stage ahead of the tags, so the previous drain's
   // last beams keep their own.
-  always_ff @(posedge clk) begin
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (reset || (sample_valid && sample_drain_start)),
+    .test_enable (test_enable),
+    .gated_clk   (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
     if (reset) begin
       drain_exponent <= '0;
       drain_restart <= 1'b0;
       drain_occasion <= '0;
       drain_complete <= '0;
       drain_overrun <= '0;
-    end else if (sample_valid && sample_drain_start) begin
+    end else begin
       drain_exponent <= context_k;
       drain_restart <= context_restart;
       drain_occasion <= context_occasion;
@@ -154,7 +190,7 @@ module correlation_array (
     correlation_lane #(
       .DIFFERENCE (1'b1)
     ) u_lane (
-      .clk          (clk),
+      .clk          (stream_clock),
       .multiplicand (multiplicand[pair]),
       .multiplier   (multiplier[pair]),
       .first_sum    (first_sum[pair]),
@@ -174,7 +210,7 @@ module correlation_array (
     correlation_lane #(
       .DIFFERENCE (1'b0)
     ) u_lane (
-      .clk          (clk),
+      .clk          (stream_clock),
       .multiplicand (multiplicand[6 + half]),
       .multiplier   (multiplier[6 + half]),
       .first_sum    (first_sum[6 + half]),
@@ -203,11 +239,16 @@ module correlation_array (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_valid[1] && !lane_last[1]) begin
-      for (int v = 0; v < VALUES; v++) begin
-        accumulator[v] <= next_sum[v];
-      end
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (lane_valid[1] && !lane_last[1]),
+    .test_enable (test_enable),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    for (int v = 0; v < VALUES; v++) begin
+      accumulator[v] <= next_sum[v];
     end
   end
 
@@ -233,6 +274,9 @@ module correlation_array (
     end
   end
 
+  // Mark the cycles in which the beam tags are new, and the one after
+  assign tag_changed = (lane_valid[0] && lane_last[0]) || (lane_valid[1] && lane_last[1]);
+
   // Average into the stored correlation
   correlation_average u_average (
     .clk          (clk),
@@ -242,6 +286,8 @@ module correlation_array (
     .sum          (beam_sum),
     .address      ({beam_subband, beam_index}),
     .exponent     (beam_exponent),
+    .tag_changed  (tag_changed),
+    .reset_recent (reset_recent),
     .complete     (beam_complete),
     .clear_flags  (beam_clear),
     .average_load (average_load),
@@ -264,6 +310,8 @@ module correlation_array (
   codebook_search u_search (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (test_enable),
+    .reset_recent    (reset_recent),
     .load            (average_load),
     .beam            (beam_index),
     .values          (average),

@@ -8,6 +8,8 @@ module correlation_average (
   input  logic [15:0][20:0]    sum,
   input  logic [7:0]           address,
   input  logic [2:0]           exponent,
+  input  logic                 tag_changed,
+  input  logic                 reset_recent,
   input  logic                 complete,
   input  logic                 clear_flags,
   output logic                 average_load,
@@ -29,6 +31,7 @@ module correlation_average (
   logic [383:0]         write_word;
   logic                 capture_clock;
   logic                 select_clock;
+  logic                 update_clock;
   logic [15:0][23:0]    stored;
   logic [15:0][24:0]    step;
   logic [15:0][23:0]    adjusted;
@@ -103,8 +106,18 @@ module correlation_average (
     stored <= use_stored ? read_word : '0;
   end
 
+  // Gate the update while its inputs rest
+  // The step follows the sums, the stored word and the exponent tag, each new in the cycle marked here,
+  // and the adjusted value follows the step a cycle later.
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (sum_valid || capture_valid || delay_valid[0] || delay_valid[1] || tag_changed || reset_recent),
+    .test_enable (test_enable),
+    .gated_clk   (update_clock)
+  );
+
   // Subtract the stored value and shift
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clock) begin
     for (int v = 0; v < 16; v++) begin
       step[v] <= (25'($signed(sum[v])) - 25'($signed(stored[v]))) >>> exponent;
     end
@@ -112,7 +125,7 @@ module correlation_average (
 
   // Add the step
   // The result lies between R and S, so it always fits 24 bits and sat24 never engages.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clock) begin
     for (int v = 0; v < 16; v++) begin
       adjusted[v] <= 24'($signed(stored[v]) + $signed(step[v]));
     end

@@ -5,6 +5,7 @@ module drain_sequencer
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
   input  logic                close_accept,
   input  logic [7:0]          close_occasion,
   input  logic [2:0]          close_k,
@@ -36,6 +37,8 @@ module drain_sequencer
   logic [SUBBANDS-1:0] waiting_overrun;
   logic                last_read;
   logic                launch;
+  logic                waiting_clock;
+  logic                context_clock;
 
   // Issue a read unless a write takes the buffer
   assign read_issue = drain_running && !write_hold;
@@ -63,7 +66,14 @@ module drain_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (close_accept || snapshot_valid),
+    .test_enable (test_enable),
+    .gated_clk   (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
     if (close_accept) begin
       waiting_occasion <= close_occasion;
       waiting_k <= close_k;
@@ -92,14 +102,21 @@ module drain_sequencer
   end
 
   // Occasion context of the running drain
-  always_ff @(posedge clk) begin
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (reset || launch),
+    .test_enable (test_enable),
+    .gated_clk   (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
     if (reset) begin
       context_k <= K_DEFAULT;
       context_restart <= 1'b0;
       context_occasion <= 8'd0;
       context_complete <= '0;
       context_overrun <= '0;
-    end else if (launch) begin
+    end else begin
       context_k <= waiting_k;
       context_restart <= waiting_restart;
       context_occasion <= waiting_occasion;

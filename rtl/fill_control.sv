@@ -5,6 +5,7 @@ module fill_control
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
   input  logic                data_kept,
   input  logic                beat_last,
   input  logic [3:0]          beat_subband,
@@ -38,6 +39,7 @@ module fill_control
   logic [6:0]          count_next [SUBBANDS];
   logic [SUBBANDS-1:0] overrun_bits;
   logic [SUBBANDS-1:0] overrun_next;
+  logic                tally_clock;
 
   // Decide the beat in the keep stage
   assign open = data_kept && !fill_open;
@@ -110,13 +112,20 @@ module fill_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_tally_gate (
+    .clk         (clk),
+    .enable      (reset || tally_valid),
+    .test_enable (test_enable),
+    .gated_clk   (tally_clock)
+  );
+
+  always_ff @(posedge tally_clock) begin
     if (reset) begin
       for (int j = 0; j < SUBBANDS; j++) begin
         beat_count[j] <= 7'd0;
       end
       overrun_bits <= '0;
-    end else if (tally_valid) begin
+    end else begin
       for (int j = 0; j < SUBBANDS; j++) begin
         beat_count[j] <= count_next[j];
       end

@@ -105,6 +105,7 @@ module kumquat_bsel
   fill_control u_fill (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .data_kept         (data_kept),
     .beat_last         (chain_west[BIT_LAST]),
     .beat_subband      (chain_west[SUBCARRIER_HI:SUBCARRIER_HI-3]),
@@ -142,6 +143,7 @@ module kumquat_bsel
   drain_sequencer u_drain (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .close_accept      (close_accept),
     .close_occasion    (close_occasion),
     .close_k           (close_k),
@@ -165,6 +167,7 @@ module kumquat_bsel
   beam_buffer u_buffer (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_en),
     .write_valid        (write_valid),
     .write_panel        (write_panel),
     .write_address      (write_address),
@@ -204,6 +207,7 @@ module kumquat_bsel
   result_merger u_merger (
     .clk          (clk),
     .reset        (reset),
+    .test_enable  (scan_en),
     .instance_id  (instance_id),
     .result_in    (result_in),
     .result_out   (result_out),

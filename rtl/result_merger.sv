@@ -5,6 +5,7 @@ module result_merger
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
   input  logic [1:0]          instance_id,
   input  logic [RESULT_W-1:0] result_in,
   output logic [RESULT_W-1:0] result_out,
@@ -20,6 +21,7 @@ module result_merger
   logic                place;
   logic                accept;
   logic [61:0]         entry_new;
+  logic                queue_clock;
 
   // Place the oldest report into an idle slot
   assign place = !result_west[RES_VALID] && (queue_count != 2'd0) && !reset;
@@ -57,7 +59,14 @@ module result_merger
   end
 
   // Queue entries, oldest first
-  always_ff @(posedge clk) begin
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (place || accept),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
     if (place) begin
       queue_entry[0] <= queue_entry[1];
     end
