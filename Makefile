@@ -87,13 +87,13 @@ $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
 	$(call hash_stamp,$(FLOORPLAN_INPUTS),$(DONT_USE) $(THREADS))
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
-	@echo "Core size from the synthesized area"
+	@echo "Core in the fixed outline"
 	@mkdir -p $(RESULTS)
 	NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) FLOORPLAN_MK=$(FLOW_DIR)/floorplan.mk \
 	    TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    SC_LEF="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 	    ADDITIONAL_LEFS="$(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)" \
-	    $(foreach name,CORE_TARGET_UTILIZATION DIE_ASPECT_RATIO CORE_SIDE_SPACE CORE_END_SPACE CORE_LEAST_HEIGHT,$(name)=$(call flow_setting,$(name))) \
+	    $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_TARGET_UTILIZATION DIE_ASPECT_RATIO CORE_SIDE_SPACE CORE_END_SPACE CORE_LEAST_HEIGHT,$(name)=$(call flow_setting,$(name))) \
 	    $(router) flow/core_size.tcl 2>&1 | tee $(FLOW_DIR)/core_size.log
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc

@@ -28,7 +28,11 @@ export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export SDC_SCAN_ENABLE_FREE = 1
 
-# Floorplan, core sized from the synthesized area
+# Floorplan
+# The outline is the uplink floorplan's, sized at RTL freeze for 54 % of the frozen netlist, and stays
+# fixed when the cell area changes.
+export DIE_WIDTH = 105.948
+export DIE_HEIGHT = 370.818
 export CORE_TARGET_UTILIZATION = 0.54
 export DIE_ASPECT_RATIO = 3.5
 export CORE_SIDE_SPACE = 1.08

@@ -23,28 +23,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set used [expr {$cell_area + $macro_area}]
 puts [format "Cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Try die widths on a two-site grid around the target
-set utilization $::env(CORE_TARGET_UTILIZATION)
-set aspect $::env(DIE_ASPECT_RATIO)
+# Fit the rows into the fixed outline
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
 set side $::env(CORE_SIDE_SPACE)
 set end $::env(CORE_END_SPACE)
-set site 0.054
 set row 0.27
-set ideal [expr {sqrt($used / $utilization / $aspect)}]
-set best {}
-for {set step -40} {$step <= 40} {incr step} {
-    set width [expr {(round($ideal / (2 * $site)) + $step) * 2 * $site}]
-    set height [expr {$aspect * $width}]
-    set core_width [expr {$width - 2 * $side}]
-    set rows [expr {int(($height - 2 * $end) / $row)}]
-    set core_height [expr {$rows * $row}]
-    set fill [expr {$used / ($core_width * $core_height)}]
-    set miss [expr {abs($fill - $utilization)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $width $height $core_width $core_height $fill]
-    }
-}
-lassign $best miss width height core_width core_height fill
+set core_width [expr {$width - 2 * $side}]
+set rows [expr {int(($height - 2 * $end) / $row)}]
+set core_height [expr {$rows * $row}]
+set fill [expr {$used / ($core_width * $core_height)}]
+puts [format "Outline %.3f x %.3f um, aspect %.4f against %s" $width $height [expr {$height / $width}] $::env(DIE_ASPECT_RATIO)]
+puts [format "Starting utilization %.2f %%, against the %.0f %% that the outline was sized for" \
+    [expr {100 * $fill}] [expr {100 * $::env(CORE_TARGET_UTILIZATION)}]]
 
 # Refuse a core too short for the three bands
 if {$core_height < $::env(CORE_LEAST_HEIGHT)} {
