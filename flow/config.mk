@@ -120,3 +120,6 @@ export MAX_ROUTING_LAYER = M7
 # Its repair is done in the hook instead, with hold apart from setup.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_post_global.tcl
+
+# Leakage recovery at the ECO, setup margin at SS in ps
+export VT_RECOVER_SETUP_MARGIN = 23

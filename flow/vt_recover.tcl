@@ -1,0 +1,142 @@
+# Leakage recovery on the routed layout
+
+# Extract the wires as the ECO left them
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco_vt.spef
+read_spef $::env(RESULTS_DIR)/7_eco_vt.spef
+
+# Return the total leakage at a corner in mW
+proc vt_leakage { corner } {
+  set report $::env(REPORTS_DIR)/vt_recover_power_$corner.json
+  report_power -corner $corner -format json -digits 6 > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if { ![regexp {"Total":\s*\{[^\}]*"leakage":\s*([-+0-9.eE]+)} $text -> watts] } {
+    error "vt recovery: no total leakage in $report"
+  }
+  return [expr {$watts * 1e3}]
+}
+
+# Return the worst setup slack at SS, the worst hold slack at FF and SS, and the count of slew and load violations
+proc vt_timing { } {
+  list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
+    [sta::worst_slack -min -corner slow] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# List the SLVT cells that have an LVT twin, with the worst setup slack through them
+# Clock network cells keep their threshold, because the tree was balanced with them.
+set candidates {}
+set clock_cells 0
+set untouchable 0
+set slvt_cells 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if { ![string match *_SL $master] } {
+    continue
+  }
+  set twin [string range $master 0 end-3]_L
+  if { [get_lib_cells -quiet $twin] eq "" } {
+    continue
+  }
+  incr slvt_cells
+  if { [[sta::sta_to_db_inst $cell] isDoNotTouch] } {
+    incr untouchable
+    continue
+  }
+  set slack 1e30
+  set on_clock 0
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin is_clock] } {
+      set on_clock 1
+    }
+    set pin_slack [get_property $pin slack_max]
+    if { [get_property $pin direction] eq "output" && [string is double -strict $pin_slack] } {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  if { $on_clock } {
+    incr clock_cells
+    continue
+  }
+  lappend candidates [list [get_full_name $cell] $slack $cell $master $twin]
+}
+set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
+puts "vt recovery: $slvt_cells SLVT cells with an LVT twin, $clock_cells on the clock network, $untouchable dont_touch, [llength $candidates] to try"
+
+# Record the state before
+set margin $::env(VT_RECOVER_SETUP_MARGIN)
+lassign [vt_timing] setup_before hold_before hold_slow_before electrical_before
+set leakage_before [vt_leakage slow]
+set leakage_fast_before [vt_leakage fast]
+puts [format "vt recovery: before, setup %.2f ps at SS, hold %.2f ps at FF and %.2f ps at SS, %d slew and load violations" \
+  $setup_before $hold_before $hold_slow_before $electrical_before]
+if { $setup_before < $margin } {
+  puts [format "vt recovery: setup at SS is below the margin of %.1f ps, so no cell is swapped" $margin]
+  set candidates {}
+}
+
+# Swap each cell, most slack first, and take it back where setup falls below the margin or hold or the limits get worse
+set swapped 0
+set tried 0
+set refused [dict create setup 0 hold 0 limits 0]
+foreach candidate $candidates {
+  lassign $candidate name slack cell master twin
+  replace_cell $cell $twin
+  lassign [vt_timing] setup hold hold_slow electrical
+  set reason ""
+  if { $setup < $margin } {
+    set reason setup
+  } elseif { $hold < $hold_before } {
+    set reason hold
+  } elseif { $electrical > $electrical_before } {
+    set reason limits
+  }
+  if { $reason eq "" } {
+    incr swapped
+  } else {
+    replace_cell $cell $master
+    dict incr refused $reason
+  }
+  incr tried
+  if { $tried % 500 == 0 } {
+    puts [format "vt recovery: %d tried, %d swapped, setup %.2f ps" $tried $swapped [sta::worst_slack -max -corner slow]]
+  }
+}
+
+# Report the result in the flow's mode
+lassign [vt_timing] setup_after hold_after hold_slow_after electrical_after
+set leakage_after [vt_leakage slow]
+set leakage_fast_after [vt_leakage fast]
+puts "vt recovery: $swapped of $slvt_cells SLVT cells returned to LVT, [expr {$slvt_cells - $swapped}] SLVT cells left"
+puts "vt recovery: [dict get $refused setup] kept SLVT for setup, [dict get $refused hold] for hold, [dict get $refused limits] for slew or load"
+puts [format "vt recovery: leakage at SS (slow corner, 100 C) %.4f mW before, %.4f mW after, %.4f mW saved" \
+  $leakage_before $leakage_after [expr {$leakage_before - $leakage_after}]]
+puts [format "vt recovery: leakage at FF (fast corner) %.4f mW before, %.4f mW after" $leakage_fast_before $leakage_fast_after]
+puts [format "vt recovery: func setup at SS %.2f ps before, %.2f ps after (margin %.1f ps)" $setup_before $setup_after $margin]
+puts [format "vt recovery: func hold at FF %.2f ps before, %.2f ps after; at SS %.2f ps before, %.2f ps after" \
+  $hold_before $hold_after $hold_slow_before $hold_slow_after]
+
+# Time the shift mode once on the same wires
+# The flow's functional constraints leave the setup of scan_out to this mode,
+# so its false path is taken off before the shift constraints are timed.
+read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+unset_path_exceptions -setup -to [get_ports scan_out*]
+set_propagated_clock [all_clocks]
+set shift_setup [sta::worst_slack -max -corner slow]
+set shift_hold [sta::worst_slack -min -corner fast]
+puts [format "vt recovery: shift setup at SS %.2f ps, hold at FF %.2f ps" $shift_setup $shift_hold]
+if { $shift_setup < $margin || $shift_hold < 0 } {
+  error "vt recovery: the shift mode misses its margin"
+}
+
+# Restore the functional constraints and check that they time as before
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(REPAIR_SDC_FILE)
+set_propagated_clock [all_clocks]
+lassign [vt_timing] setup_restored hold_restored
+if { abs($setup_restored - $setup_after) > 0.01 || abs($hold_restored - $hold_after) > 0.01 } {
+  error [format "vt recovery: func reads setup %.2f ps and hold %.2f ps after the shift timing, against %.2f and %.2f ps" \
+    $setup_restored $hold_restored $setup_after $hold_after]
+}
