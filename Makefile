@@ -182,7 +182,7 @@ final: $(RESULTS)/6_final.gds
 ECO_SPEF_DIR ?=
 
 $(FLOW_DIR)/eco.sha256: FORCE
-	$(call hash_stamp,flow/eco.tcl flow/hold_repair.tcl)
+	$(call hash_stamp,flow/eco.tcl flow/hold_repair.tcl flow/vt_recover.tcl)
 
 $(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco

@@ -91,6 +91,8 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+source $::env(PROJECT_ROOT)/flow/vt_recover.tcl
+
 # Write the database, the DEF and the netlist
 write_db $::env(RESULTS_DIR)/7_eco.odb
 write_def $::env(RESULTS_DIR)/7_eco.def
