@@ -18,11 +18,31 @@ proc vt_leakage { corner } {
   return [expr {$watts * 1e3}]
 }
 
-# Return the worst setup slack at SS, the worst hold slack at FF and SS, and the count of slew and load violations
+# Return the worst setup slack at SS and the worst hold slack at FF and SS
 proc vt_timing { } {
-  list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
-    [sta::worst_slack -min -corner slow] \
-    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]
+}
+
+# Return the count of slew and load violations
+proc vt_limits { } {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# Swap one cell to its twin and take it back where setup falls below the margin, hold gets worse or the limits do
+proc vt_try { cell master twin margin hold_floor limits_ceiling } {
+  replace_cell $cell $twin
+  set reason ""
+  if { [sta::worst_slack -max -corner slow] < $margin } {
+    set reason setup
+  } elseif { [sta::worst_slack -min -corner fast] < $hold_floor } {
+    set reason hold
+  } elseif { $limits_ceiling ne "" && [vt_limits] > $limits_ceiling } {
+    set reason limits
+  }
+  if { $reason ne "" } {
+    replace_cell $cell $master
+  }
+  return $reason
 }
 
 # List the SLVT cells that have an LVT twin, with the worst setup slack through them
@@ -67,46 +87,63 @@ puts "vt recovery: $slvt_cells SLVT cells with an LVT twin, $clock_cells on the 
 
 # Record the state before
 set margin $::env(VT_RECOVER_SETUP_MARGIN)
-lassign [vt_timing] setup_before hold_before hold_slow_before electrical_before
+lassign [vt_timing] setup_before hold_before hold_slow_before
+set limits_before [vt_limits]
 set leakage_before [vt_leakage slow]
 set leakage_fast_before [vt_leakage fast]
 puts [format "vt recovery: before, setup %.2f ps at SS, hold %.2f ps at FF and %.2f ps at SS, %d slew and load violations" \
-  $setup_before $hold_before $hold_slow_before $electrical_before]
+  $setup_before $hold_before $hold_slow_before $limits_before]
 if { $setup_before < $margin } {
   puts [format "vt recovery: setup at SS is below the margin of %.1f ps, so no cell is swapped" $margin]
   set candidates {}
 }
 
-# Swap each cell, most slack first, and take it back where setup falls below the margin or hold or the limits get worse
+# Swap the cells one at a time, most slack first, and check the limits after every 50 swaps
+# The limit counts scan the whole design, so a batch that raises them is taken
+# back and tried again one cell at a time with the limits checked after each.
 set swapped 0
 set tried 0
 set refused [dict create setup 0 hold 0 limits 0]
+set batch {}
 foreach candidate $candidates {
   lassign $candidate name slack cell master twin
-  replace_cell $cell $twin
-  lassign [vt_timing] setup hold hold_slow electrical
-  set reason ""
-  if { $setup < $margin } {
-    set reason setup
-  } elseif { $hold < $hold_before } {
-    set reason hold
-  } elseif { $electrical > $electrical_before } {
-    set reason limits
-  }
+  set reason [vt_try $cell $master $twin $margin $hold_before ""]
   if { $reason eq "" } {
-    incr swapped
+    lappend batch $candidate
   } else {
-    replace_cell $cell $master
     dict incr refused $reason
   }
   incr tried
+  if { [llength $batch] == 50 || ($tried == [llength $candidates] && [llength $batch] > 0) } {
+    if { [vt_limits] > $limits_before } {
+      puts "vt recovery: a batch of [llength $batch] swaps raised the limit violations, so it is tried again one by one"
+      foreach entry [lreverse $batch] {
+        lassign $entry name slack cell master twin
+        replace_cell $cell $master
+      }
+      foreach entry $batch {
+        lassign $entry name slack cell master twin
+        set reason [vt_try $cell $master $twin $margin $hold_before $limits_before]
+        if { $reason eq "" } {
+          incr swapped
+        } else {
+          dict incr refused $reason
+        }
+      }
+    } else {
+      incr swapped [llength $batch]
+    }
+    set batch {}
+  }
   if { $tried % 500 == 0 } {
-    puts [format "vt recovery: %d tried, %d swapped, setup %.2f ps" $tried $swapped [sta::worst_slack -max -corner slow]]
+    puts [format "vt recovery: %d tried, %d swapped, setup %.2f ps" $tried [expr {$swapped + [llength $batch]}] \
+      [sta::worst_slack -max -corner slow]]
   }
 }
 
 # Report the result in the flow's mode
-lassign [vt_timing] setup_after hold_after hold_slow_after electrical_after
+lassign [vt_timing] setup_after hold_after hold_slow_after
+set limits_after [vt_limits]
 set leakage_after [vt_leakage slow]
 set leakage_fast_after [vt_leakage fast]
 puts "vt recovery: $swapped of $slvt_cells SLVT cells returned to LVT, [expr {$slvt_cells - $swapped}] SLVT cells left"
@@ -117,6 +154,7 @@ puts [format "vt recovery: leakage at FF (fast corner) %.4f mW before, %.4f mW a
 puts [format "vt recovery: func setup at SS %.2f ps before, %.2f ps after (margin %.1f ps)" $setup_before $setup_after $margin]
 puts [format "vt recovery: func hold at FF %.2f ps before, %.2f ps after; at SS %.2f ps before, %.2f ps after" \
   $hold_before $hold_after $hold_slow_before $hold_slow_after]
+puts "vt recovery: $limits_before slew and load violations before, $limits_after after"
 
 # Time the shift mode once on the same wires
 # The flow's functional constraints leave the setup of scan_out to this mode,
