@@ -169,6 +169,10 @@ foreach class [lsort -unique [concat [dict keys $endpoints] [dict keys $buffers]
         fail "no pin $name in the layout"
       }
       set path_end [lindex [find_timing_paths -path_delay min -to $target] 0]
+      if { $path_end == "" && $pin == "SE" } {
+        lappend held $name
+        continue
+      }
       if { $path_end == "" } {
         lappend unconstrained $name
         continue
@@ -212,7 +216,7 @@ close $candidates
 # Both modes hold scan_en by case analysis, so no hold path reaches SE there.
 # The flow leaves scan_en free and repairs its hold, which these buffers serve.
 if { [llength $held] > 0 } {
-  puts "hold paths: [llength $held] buffers ahead of SE pins are not timed in $mode, where scan_en is held constant"
+  puts "hold paths: [llength $held] buffers and endpoints at SE pins are not timed in $mode, where scan_en is held constant"
 }
 if { [llength $unconstrained] > 0 } {
   fail "[llength $unconstrained] endpoints have no hold path, such as [lrange $unconstrained 0 2]"
