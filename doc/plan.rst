@@ -178,9 +178,11 @@ hypotheses scored a cycle           LANES/2         2        4        8
 A sounding symbol lasts 35.7 us (39,481 cycles), so every choice drains well
 inside one symbol.
 
-At eight lanes about 40,000 cells are expected from synthesis. Placement,
-clock-tree and hold buffers bring that to about 50,000 placed cells, of which
-about 10,000 are flip-flops.
+At eight lanes about 40,000 cells were expected from synthesis, and
+placement, clock-tree and hold buffers were to bring that to about 50,000
+placed cells. The block as built is smaller. Release 1.2 holds 40,647 placed
+cells besides 4,802 taps (45,449 with them), of which 7,469 are flip-flops,
+from 34,644 synthesized cells at eight lanes (see *Measured*).
 
 =========================== ==============
 Unit                        Cells
@@ -193,8 +195,9 @@ Repeaters and control       3,000
 Total from synthesis        40,000
 =========================== ==============
 
-Cells are counted at the first synthesis, and ``LANES`` is then set to the choice
-that comes nearest 50,000 placed cells.
+Cells were counted at the first synthesis, and ``LANES`` was set there to the
+choice that came nearest 50,000 placed cells, which was eight. It stays 8,
+and the block's size is the measured count, not 50,000.
 
 
 Clock and port budgets
@@ -415,25 +418,26 @@ sizes on the nearest ones, and keeps the one that puts the macro closest to
 35 ps ahead of the mean arrival at its launching registers at FF, on the
 placement's estimate. The advance costs the input paths setup slack, of which
 they keep more than 170 ps at SS, and the read paths gain it. The routed wires
-give less advance than the estimate, 7 to 27 ps at FF on the routed layout
-of release 1.1, and the project's clock report prints each SRAM's advance at
-every corner.
+give less advance than the estimate, 17 to 23 ps at FF on the routed layout
+of release 1.2 (7 to 27 ps in release 1.1), and the project's clock report
+prints each SRAM's advance at every corner.
 
 ==================== ============= ============= =============
 SRAM                 Advance, SS   Advance, TT   Advance, FF
 ==================== ============= ============= =============
-beam buffer, panel 0 18.5 ps       11.3 ps       7.3 ps
-beam buffer, panel 1 34.6 ps       25.6 ps       20.0 ps
-beam buffer, panel 2 36.2 ps       30.4 ps       26.9 ps
-beam buffer, panel 3 33.5 ps       28.2 ps       25.0 ps
-averaging, part 0    40.8 ps       29.0 ps       22.6 ps
-averaging, part 1    30.9 ps       22.7 ps       18.4 ps
-averaging, part 2    39.1 ps       27.7 ps       21.5 ps
+beam buffer, panel 0 33.2 ps       23.7 ps       18.6 ps
+beam buffer, panel 1 34.6 ps       23.3 ps       17.1 ps
+beam buffer, panel 2 41.2 ps       26.8 ps       18.9 ps
+beam buffer, panel 3 40.5 ps       26.7 ps       19.2 ps
+averaging, part 0    42.8 ps       29.8 ps       22.7 ps
+averaging, part 1    34.6 ps       25.4 ps       20.5 ps
+averaging, part 2    41.9 ps       29.4 ps       22.7 ps
 ==================== ============= ============= =============
 
 Insertion and skew with the macros counted stay within the limits. On the
-same layout they are 268.6, 206.4 and 172.1 ps of insertion and 53.6, 44.7
-and 40.4 ps of skew at SS, TT and FF. The SRAMs set the earliest clock arrival
+same layout they are 280.0, 213.5 and 176.7 ps of insertion and 57.0, 39.5
+and 30.2 ps of skew at SS, TT and FF, against 268.6, 206.4 and 172.1 ps and
+53.6, 44.7 and 40.4 ps in release 1.1, before the gates of *Clock gating*. The SRAMs set the earliest clock arrival
 in the block, which the timing model states as its clock pin's least latency,
 so the ECO repairs the inputs' hold from that arrival rather than from the
 mean (see *Timing plan*).
@@ -595,6 +599,12 @@ slack                                    527 ps
 
 Sign-off times each gate's enable against its clock pin as a setup and hold
 check in both modes.
+
+On the routed layout of release 1.2 the ten new gates are open in 0.01 to
+8.4 % of the workload's cycles, and their groups draw 0.68 mW where they drew
+6.15 mW in release 1.1. The block draws 27.65 mW at the workload against
+33.00 mW, with 2.80 mW of sequential and 1.67 mW of clock power
+(``runs/clock-gating.rst``).
 
 The gated RTL must behave as release 1.1's at every port and in every cycle,
 and the project proves it against the frozen RTL (``8412c9f``) register by
@@ -786,39 +796,46 @@ Measured
 =================================== ============================== =====================
 Figure                              Value                          Run
 =================================== ============================== =====================
-synthesized cells                   35,730 (7,463 flip-flops)      place-u87-repair
+synthesized cells, RTL ``8412c9f``  35,730 (7,463 flip-flops)      place-u87-repair
+synthesized cells, RTL ``4a3bdac``  34,644 (7,469 flip-flops)      gating-signoff
 placed cells, placement             38,967 besides 4,802 taps      make ci-flow
 placed cells, release 1.0           46,199 besides 4,802 taps      release-1.0
 placed cells, release 1.1           42,145 besides 4,802 taps      signoff-hold-causes
-hold buffers, release 1.0 and 1.1   7,159 and 2,777                hold census
+placed cells, release 1.2           40,647 besides 4,802 taps      gating-signoff
+hold buffers, release 1.0 to 1.2    7,159, 2,777 and 2,402         hold census
+power at the workload, 1.0 to 1.2   33.27, 33.00 and 27.65 mW      sign-off power
 ``LANES`` from trial synthesis      8                              place-u87-repair
 placed WNS at SS                    +48.4 ps, ideal clocks         make ci-flow
 =================================== ============================== =====================
 
-The routed layout of release 1.1 holds 42,145 placed cells at eight lanes, as
-sign-off counts them (tie cells in, taps out), and 46,947 with the taps.
+The routed layout of release 1.2 holds 40,647 placed cells at eight lanes, as
+sign-off counts them (tie cells in, taps out), and 45,449 with the taps. The
+gated RTL has 1,086 fewer synthesized cells than the frozen one, because
+the gates took over the load conditions that multiplexers held before, and
+the layout 375 fewer hold buffers. These counts replace the planned 50,000
+as the block's size.
+
 Sixteen lanes would add about 9,500 synthesized cells by the unit counts of
 the first synthesis (eight more lanes at 889 cells each and a second search
 at 2,369), and four lanes would remove about 4,700 (four lanes and half of the
-search). At release 1.1's 1.18 placed cells for each synthesized one, that is
-about 53,300 placed cells at sixteen lanes and 36,600 at four.
-
-Counted as sign-off counts them, sixteen lanes now come nearer the planned
-50,000 than eight, 3,300 over against 7,900 under, since the hold buffers fell
-by 4,382. Counted with the taps, which a larger die would need more of, eight
-lanes stay nearer. ``LANES`` stays 8 in release 1.1, whose RTL is that of
-release 1.0, and the count is listed as open. Only eight lanes were built,
-because the correlation array's interface carries one beam a cycle, so the
-other two counts are estimates from those unit counts.
+search). Only eight lanes were built, because the correlation array's
+interface carries one beam a cycle, so these two counts are estimates.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8412c9f``, the last change to ``rtl/``. The
-trial clock tree had settled its budget on that RTL (270 ps insertion and 19 ps
-skew at SS), the first routed layout met setup and hold in both modes, and
-the testbench covers all of its lines and branches, so coverage now runs in CI
-with the other function checks. From here on a change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and its run record
-names that reason.
+The RTL was frozen at commit ``8412c9f``. The trial clock tree had settled
+its budget on that RTL (270 ps insertion and 19 ps skew at SS), the first
+routed layout met setup and hold in both modes, and the testbench covers all
+of its lines and branches, so coverage runs in CI with the other function
+checks. From then on a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its run record names that reason.
+
+The RTL changed once since, at commit ``4a3bdac``, for release 1.2. Its
+reason is sign-off's power report of release 1.1, in which 4.2 mW went to
+flip-flops that reload unchanged data (``runs/power-census-1.1.rst``), and
+the change adds the clock gates of *Clock gating* and nothing else
+(``runs/clock-gating.rst``). The bench, the model and every port's cycle
+timing are unchanged, and the gated RTL is proved equal to ``8412c9f``
+register by register. ``4a3bdac`` is the frozen RTL from release 1.2 on.
