@@ -37,3 +37,8 @@ hold-sram-bounded,ECO (no SRAM before the earliest register),not kept,not kept,n
 hold-inputs-earliest-all,ECO (inputs from the earliest clock at every step),not kept,not kept,not kept,0,0,6433,42668,hold-causes.rst
 signoff-hold-causes,make signoff (inputs from the earliest clock at the ECO),33.0,0.0,8.6,0,0,6373,42145,hold-causes.rst
 release-1.1,whole sign-off with the release bars (SIGNOFF PASS),33.0,0.0,8.6,0,0,6373,42145,release-1.1.rst
+vt-recovery,ECO with leakage recovery on release 1.1 (sign-off timing and power only),25.9,0.0,8.6,0,not run,6373,42145,vt-recovery.rst
+gating-first,routed ECO of the first gated RTL (sign-off timing and power only),46.2,0.0,8.6,0,not run,not run,not run,clock-gating.rst
+gating-grt,ECO of the gated RTL with reset_recent (router's reading),23.5,0.0,8.4,0,0,6310,40647,clock-gating.rst
+gating-signoff,make signoff of the gated RTL with leakage recovery (record check failed),24.3,0.0,7.9,0,0,6310,40647,clock-gating.rst
+release-1.2,whole sign-off with the release bars (SIGNOFF PASS),24.3,0.0,7.9,0,0,6310,40647,release-1.2.rst
