@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/gating_proof.mk
 include scripts/checks.mk
 include scripts/strip.mk
 include scripts/census.mk
