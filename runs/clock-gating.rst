@@ -164,8 +164,9 @@ other three are new:
 * The ``reset`` term of ``reset_recent`` stuck at 0. The gates of the
   valid-marked groups then open one cycle later after a reset starts. No
   output changes, because reset clears the valid bits that would use these
-  registers. The gating proof compares the registers themselves and is the
-  check for this term.
+  registers. The gating proof's job with reset held compares the registers
+  themselves in the cycles where this term acts, but it was not run on this
+  mutant.
 * The hold of ``report_subband[0]`` inverted, so that the bit toggles in
   every cycle in which the report fields do not load. The report is read a
   fixed, even number of cycles after the fields load, so the toggle always
@@ -175,6 +176,43 @@ other three are new:
 The two hand-written mutant patches of ``make mutant-cases`` that touched the
 drain context were written again for the gated RTL (``1f07f92``), and the
 ``edges`` run still catches the one in CI.
+
+Proof against the frozen RTL
+----------------------------
+
+``make gating-proof`` synthesizes the frozen RTL (``8412c9f``) and the gated
+RTL as ``make synth`` does and compares the netlists with the equivalence
+checker, the clock gates read as enables and ``scan_en`` held at 0. It ran on
+the RTL of ``4a3bdac`` on four threads:
+
+=============================================== ============ ===========
+Job                                             Verdict      Time
+=============================================== ============ ===========
+all registers one to one, from any state        differs      14 s
+registers outside the three valid-marked        equal        2 s
+groups, from any state
+every register while reset is high              equal        1 s
+update group and its feeding registers,         equal        281 s
+every cycle after a reset
+stream and lane group and its feeding           undecided    1,198 s
+registers, every cycle after a reset
+search group and its feeding registers,         undecided    462 s
+every cycle after a reset
+=============================================== ============ ===========
+
+The first job must differ, because a valid-marked register holds where the
+frozen one reloads an unchanged value, and the two differ in states that the
+design never reaches (GR-2). The proof therefore covers 5,947 of the 7,463
+registers of release 1.1 in every cycle, and the stream (1,115 flip-flops)
+and search (401) groups only while reset is high. The checker found no
+relation between the registers of those two groups within its budget, and an
+undecided job fails the target. Three approaches were tried, and the target
+runs the last: the whole block from reset with its ports alone (no relation
+in 534 s), the whole block from reset with 3,901 register pairs brought out
+as ports and the other 3,562 made common inputs (no relation in 541 s), and each valid-marked group cut from the
+rest with its feeding registers. The case with
+the stored word's load dropped from the update gate's enable is found as a
+difference in 3 s (``make gating-proof-case``).
 
 Not run or not checked
 ----------------------

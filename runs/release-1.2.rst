@@ -81,7 +81,8 @@ Other runs
   survivors listed in ``runs/clock-gating.rst``.
 * The power census of the release layout, with each gate's saving
   (``runs/clock-gating.rst``).
-* The gating proof against ``8412c9f`` (see the README for its result).
+* The gating proof against ``8412c9f`` (``make gating-proof``), which fails
+  because two of its jobs end undecided (``runs/clock-gating.rst``).
 
 Not run
 -------
