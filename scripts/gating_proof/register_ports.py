@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--around", nargs="+", metavar="GATE",
                         help="bring out the registers behind these gates and those that feed them, "
                              "and make inputs of the others")
+    parser.add_argument("--only", metavar="PATTERN", help="take only these registers of those behind --around")
     parser.add_argument("--beside", nargs="*", default=[], metavar="GATE",
                         help="gates whose registers are made inputs, though they feed those of --around")
     parser.add_argument("--depth", type=int, default=2, help="levels of registers that feed the gated ones")
@@ -237,7 +238,12 @@ def main():
             golden.connect(read_directions(args.liberty))
             candidate.connect(read_directions(args.liberty))
             behind = candidate.gated_registers(args.around)
-            beside = candidate.gated_registers(args.beside) - behind if args.beside else set()
+            beside = candidate.gated_registers(args.beside) if args.beside else set()
+            if args.only:
+                behind = {name for name in behind if re.search(args.only, name)}
+                if not behind:
+                    raise Failure(f"no register behind {', '.join(args.around)} matches {args.only}")
+            beside = (beside | candidate.gated_registers(args.around)) - behind
             feeding = set()
             level = behind | candidate_only
             for _ in range(args.depth):
@@ -249,7 +255,8 @@ def main():
             inputs = sorted(common - set(outputs))
             for name in outputs:
                 roles[name] = "behind" if name in behind else "feeding" if name in feeding else "named"
-            print(f"register ports: {len(behind)} behind {', '.join(args.around)}, {len(feeding & common)} "
+            print(f"register ports: {len(behind)} behind {', '.join(args.around)}"
+                  f"{' matching ' + args.only if args.only else ''}, {len(feeding & common)} "
                   f"feeding them over {args.depth} levels, {len(named - behind - feeding)} named")
         elif args.inputs_behind or args.own_inputs:
             behind = candidate.gated_registers(args.inputs_behind) if args.inputs_behind else set()
