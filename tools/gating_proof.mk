@@ -6,10 +6,17 @@ GATING_DIR := $(PROJECT_ROOT)/build/gating_proof
 GATING_THREADS := 4
 GATING_BUDGET_S ?= 1800
 GATING_RESET_CYCLES := 12
-GATING_GROUPS ?= u_stream_gate:4 u_update_gate:2 u_search_gate:2
+# Groups behind gates with new enables, as GATE[@PATTERN]:DEPTH, each proved from
+# reset with the registers that feed it over DEPTH levels. The stream and search
+# groups are split, because their control registers need other feeding depths
+# than their data.
+GATING_GROUPS ?= u_stream_gate@\.(input_samples|product_lane|power_lane):2 \
+    u_stream_gate@\.input_(first|last|drain_start|subband|beam):4 u_update_gate:2 \
+    u_search_gate@\.u_search\.(held_beam|stage_):2 u_search_gate@\.u_search\.(?!held_beam|stage_):2
 GATING_KEEP := ^u_reset\.
 GATING_RESET_REGISTER := u_reset.reset
 GATING_CASE ?= tests/cases/gating_proof/update_without_stored.diff
+GATING_CASE_GROUPS ?= u_update_gate:2
 GATING_FROZEN := $(GATING_DIR)/frozen/synth/$(DESIGN_NAME).v
 
 .PHONY: gating-proof gating-proof-case
@@ -51,9 +58,12 @@ gating-proof: $(GATING_FROZEN)
 	@$(gating_check) --gated $(GATING_DIR)/proof/synth/$(DESIGN_NAME).v --out $(GATING_DIR)/proof/check
 
 # Show that the proof fails on a gate whose enable misses a load
+# The case changes the update gate alone. Every other job takes that group's
+# registers as common inputs, so only its own group's job can see the change,
+# and the case runs that group alone.
 gating-proof-case: $(GATING_FROZEN)
 	$(call gating_copy,$(GATING_DIR)/case,$(GATING_CASE))
 	@echo "gating proof: synthesis of $(GATING_RTL) with $(GATING_CASE)"
 	@$(call gating_synthesize,$(GATING_DIR)/case)
 	@$(gating_check) --gated $(GATING_DIR)/case/synth/$(DESIGN_NAME).v --out $(GATING_DIR)/case/check \
-	    --expect-difference
+	    --groups "$(GATING_CASE_GROUPS)" --expect-difference

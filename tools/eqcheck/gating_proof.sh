@@ -1,7 +1,7 @@
 #!/bin/bash
 # Gating proof against the frozen netlist
 
-set -u
+set -u -f
 cd "$(dirname "$0")/../.."
 
 frozen=""
@@ -51,7 +51,7 @@ done
 # Its search for a relation between free registers stops at a share of the
 # budget unless EQCHECK_SEARCH_S is set, so it gets the budget less a minute.
 # It runs more threads than the job names, so it is held to the job's CPUs.
-declare -A status seconds
+declare -A status seconds claims
 jobs=()
 check() {
   local name=$1 claim=$2 folder verdict start
@@ -84,7 +84,7 @@ ports() {
 summary() {
   local name
   for name in "${jobs[@]}"; do
-    printf "  %-24s exit %s after %5s s\n" "$name" "${status[$name]}" "${seconds[$name]}"
+    printf "  %-24s exit %s after %5s s  %s\n" "$name" "${status[$name]}" "${seconds[$name]}" "${claims[$name]:-}"
   done
 }
 
@@ -107,29 +107,53 @@ case ${status[paired]} in
 esac
 [ -n "$groups" ] || fail "no gated groups are named"
 [ -n "$reset_register" ] || fail "no reset register is named"
-gates=$(echo "$groups" | tr ' +' '\n\n' | sed 's/:.*//' | sort -u | tr '\n' ' ')
+gates=$(echo "$groups" | tr ' ' '\n' | sed 's/[@:].*//' | tr '+' '\n' | sort -u | tr '\n' ' ')
 
 # Compare the other registers from any state, the gated groups and the candidate's own registers as inputs
 ports own --inputs-behind $gates --own-inputs
 check own "registers: paired"
 own_pairs=$(awk -F'\t' '$2 == "both" && $3 == "register"' "$out/own/registers.tsv" | wc -l)
 pairs=$(awk -F'\t' '$2 == "both"' "$out/own/registers.tsv" | wc -l)
+claims[own]="$own_pairs of $pairs from any state"
 
 # Compare every register from any state in which the internal reset is high
 # The held reset makes some enables constant, which the control rule refuses.
 ports reset --own-inputs --hold "$reset_register=1"
 check reset "registers: paired\ncontrol_rule: off"
+claims[reset]="all from any state with the reset high"
 
 # Compare each gated group and its feeding registers in every cycle after the reset
+# A group is GATE[+GATE][@PATTERN]:DEPTH, and the pattern takes part of the registers behind its gates.
 first_local=""
+index=0
 for group in $groups; do
+  index=$((index + 1))
   depth=${group##*:}
-  members=$(echo "${group%:*}" | tr '+' ' ')
-  name=local_$(echo "${group%:*}" | tr '+' '_')
-  ports "$name" --around $members --beside $gates --depth "$depth" --keep $keep --liberty ${GATING_LIBS:-}
+  members=${group%:*}
+  pattern=""
+  if [ "${members#*@}" != "$members" ]; then
+    pattern=${members#*@}
+    members=${members%%@*}
+  fi
+  name=local_${index}_$(echo "$members" | tr '+' '_')
+  members=$(echo "$members" | tr '+' ' ')
+  ports "$name" --around $members --beside $gates --depth "$depth" --keep $keep --liberty ${GATING_LIBS:-} \
+      ${pattern:+--only "$pattern"}
   check "$name" "mode: reset\nreset: {rst_n: 0}\nreset_cycles: $reset_cycles"
+  claims[$name]="$(awk -F'\t' '$4 == "behind"' "$out/$name/registers.tsv" | wc -l) behind $members${pattern:+ matching $pattern}"
   first_local=${first_local:-$name}
+  if [ $expect_difference = 1 ] && [ "${status[$name]}" = 1 ]; then
+    break
+  fi
 done
+
+# Check that the groups together take every register behind the gates
+awk -F'\t' '$4 == "behind" {print $1}' "$out/own/registers.tsv" | sort > "$out/behind.txt"
+cat "$out"/local_*/registers.tsv | awk -F'\t' '$4 == "behind" {print $1}' | sort -u > "$out/compared.txt"
+left_out=$(comm -23 "$out/behind.txt" "$out/compared.txt" | wc -l)
+if [ $expect_difference = 0 ] && [ "$left_out" != 0 ]; then
+  fail "$left_out registers behind $gates are in no group, such as $(comm -23 "$out/behind.txt" "$out/compared.txt" | head -n 1)"
+fi
 
 # Check that the reset sets every register of the candidate alone
 own_registers=$(awk -F'\t' '$2 == "candidate" {print $1}' "$out/own/registers.tsv")
@@ -155,9 +179,11 @@ if [ $expect_difference = 1 ]; then
   done
   fail "no job found a difference"
 fi
+unproved=""
 for name in "${jobs[@]}"; do
-  [ "$name" = paired ] || [ "${status[$name]}" = 0 ] || fail "the $name job is not proved (exit ${status[$name]})"
+  [ "$name" = paired ] || [ "${status[$name]}" = 0 ] || unproved="$unproved $name (exit ${status[$name]})"
 done
+[ -z "$unproved" ] || fail "not proved:$unproved"
 [ -z "$unset_own" ] || fail "the reset leaves registers of the candidate alone unset:$unset_own"
 echo "gating proof: PASS, all $pairs registers of release 1.1 hold their partners' values in every cycle after" \
      "$reset_cycles cycles of rst_n low, from any state in which they agree in the first cycle of the internal" \
