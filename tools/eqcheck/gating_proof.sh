@@ -149,7 +149,9 @@ done
 
 # Check that the groups together take every register behind the gates
 awk -F'\t' '$4 == "behind" {print $1}' "$out/own/registers.tsv" | sort > "$out/behind.txt"
-cat "$out"/local_*/registers.tsv | awk -F'\t' '$4 == "behind" {print $1}' | sort -u > "$out/compared.txt"
+for name in "${jobs[@]}"; do
+  [ "${name#local_}" = "$name" ] || awk -F'\t' '$4 == "behind" {print $1}' "$out/$name/registers.tsv"
+done | sort -u > "$out/compared.txt"
 left_out=$(comm -23 "$out/behind.txt" "$out/compared.txt" | wc -l)
 if [ $expect_difference = 0 ] && [ "$left_out" != 0 ]; then
   fail "$left_out registers behind $gates are in no group, such as $(comm -23 "$out/behind.txt" "$out/compared.txt" | head -n 1)"
