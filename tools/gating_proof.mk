@@ -66,4 +66,4 @@ gating-proof-case: $(GATING_FROZEN)
 	@echo "gating proof: synthesis of $(GATING_RTL) with $(GATING_CASE)"
 	@$(call gating_synthesize,$(GATING_DIR)/case)
 	@$(gating_check) --gated $(GATING_DIR)/case/synth/$(DESIGN_NAME).v --out $(GATING_DIR)/case/check \
-	    --groups "$(GATING_CASE_GROUPS)" --expect-difference
+	    --run-groups "$(GATING_CASE_GROUPS)" --expect-difference

@@ -8,6 +8,7 @@ frozen=""
 gated=""
 out=""
 groups=""
+run_groups=""
 keep=""
 reset_register=""
 expect_difference=0
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
     --gated) gated=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --groups) groups=$2; shift 2 ;;
+    --run-groups) run_groups=$2; shift 2 ;;
     --keep) keep=$2; shift 2 ;;
     --reset-register) reset_register=$2; shift 2 ;;
     --expect-difference) expect_difference=1; shift ;;
@@ -126,7 +128,7 @@ claims[reset]="all from any state with the reset high"
 # A group is GATE[+GATE][@PATTERN]:DEPTH, and the pattern takes part of the registers behind its gates.
 first_local=""
 index=0
-for group in $groups; do
+for group in ${run_groups:-$groups}; do
   index=$((index + 1))
   depth=${group##*:}
   members=${group%:*}
