@@ -182,37 +182,39 @@ Proof against the frozen RTL
 
 ``make gating-proof`` synthesizes the frozen RTL (``8412c9f``) and the gated
 RTL as ``make synth`` does and compares the netlists with the equivalence
-checker, the clock gates read as enables and ``scan_en`` held at 0. It ran on
-the RTL of ``4a3bdac`` on four threads:
+checker, the clock gates read as enables and ``scan_en`` held at 0. Its run
+on the target of ``d8c5a5c`` (RTL of ``4a3bdac``, four threads) gave:
 
 =============================================== ============ ===========
 Job                                             Verdict      Time
 =============================================== ============ ===========
-all registers one to one, from any state        differs      14 s
+all registers one to one, from any state        differs      15 s
 registers outside the three valid-marked        equal        2 s
-groups, from any state
-every register while reset is high              equal        1 s
-update group and its feeding registers,         equal        281 s
-every cycle after a reset
-stream and lane group and its feeding           undecided    1,198 s
-registers, every cycle after a reset
-search group and its feeding registers,         undecided    462 s
-every cycle after a reset
+groups (5,179), from any state
+every register while reset is high              equal        3 s
+stream samples and lanes (1,104) with their     equal        857 s
+feeding registers, every cycle after a reset
+stream tags (11), every cycle after a reset     undecided    108 s
+update group (768)                              equal        276 s
+search stage tags and held beam (44)            equal        19 s
+search data path (357)                          undecided    395 s
 =============================================== ============ ===========
 
 The first job must differ, because a valid-marked register holds where the
 frozen one reloads an unchanged value, and the two differ in states that the
-design never reaches (GR-2). The proof therefore covers 5,947 of the 7,463
-registers of release 1.1 in every cycle, and the stream (1,115 flip-flops)
-and search (401) groups only while reset is high. The checker found no
-relation between the registers of those two groups within its budget, and an
-undecided job fails the target. Three approaches were tried, and the target
-runs the last: the whole block from reset with its ports alone (no relation
-in 534 s), the whole block from reset with 3,901 register pairs brought out
-as ports and the other 3,562 made common inputs (no relation in 541 s), and each valid-marked group cut from the
-rest with its feeding registers. The case with
-the stored word's load dropped from the update gate's enable is found as a
-difference in 3 s (``make gating-proof-case``).
+design never reaches (GR-2). The proof therefore covers 7,095 of the 7,463
+registers of release 1.1 in every cycle, and the other 368 only while reset
+is high. The checker found no relation between the registers of those two
+jobs within its budget, and an undecided job fails the target. The same run
+also stopped on a fault of the target's own bookkeeping (it looked for the
+gated registers by pattern), which ``3dc97da`` mends; the jobs above are not
+affected. Approaches tried before the split into these jobs: the whole block
+from reset with its ports alone (no relation in 534 s), the whole block from
+reset with 3,901 register pairs brought out as ports and the other 3,562 made
+common inputs (no relation in 541 s), and one job for each gated group (the
+update group proved, the stream in 1,198 s and the search in 462 s
+undecided). The case with the stored word's load dropped from the update
+gate's enable is found as a difference in 3 s (``make gating-proof-case``).
 
 Not run or not checked
 ----------------------
