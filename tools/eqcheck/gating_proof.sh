@@ -110,6 +110,7 @@ esac
 [ -n "$groups" ] || fail "no gated groups are named"
 [ -n "$reset_register" ] || fail "no reset register is named"
 gates=$(echo "$groups" | tr ' ' '\n' | sed 's/[@:].*//' | tr '+' '\n' | sort -u | tr '\n' ' ')
+gates=${gates% }
 
 # Compare the other registers from any state, the gated groups and the candidate's own registers as inputs
 ports own --inputs-behind $gates --own-inputs
@@ -184,14 +185,24 @@ if [ $expect_difference = 1 ]; then
   fail "no job found a difference"
 fi
 unproved=""
+proved=$own_pairs
 for name in "${jobs[@]}"; do
   [ "$name" = paired ] || [ "${status[$name]}" = 0 ] || unproved="$unproved $name (exit ${status[$name]})"
+  if [ "${name#local_}" != "$name" ] && [ "${status[$name]}" = 0 ]; then
+    proved=$((proved + $(awk -F'\t' '$4 == "behind"' "$out/$name/registers.tsv" | wc -l)))
+  fi
 done
-[ -z "$unproved" ] || fail "not proved:$unproved"
+if [ -n "$unproved" ]; then
+  if [ "${status[own]}" = 0 ] && [ "${status[reset]}" = 0 ]; then
+    echo "gating proof: $proved of $pairs registers are proved in every cycle after the reset, the others" \
+         "only while the reset is high"
+  fi
+  fail "not proved:$unproved"
+fi
 [ -z "$unset_own" ] || fail "the reset leaves registers of the candidate alone unset:$unset_own"
 echo "gating proof: PASS, all $pairs registers of release 1.1 hold their partners' values in every cycle after" \
-     "$reset_cycles cycles of rst_n low, from any state in which they agree in the first cycle of the internal" \
-     "reset, with the clock gates read as enables and scan_en held at 0. $own_pairs registers outside the groups" \
+     "$reset_cycles cycles of rst_n low, from any state in which the registers and SRAM words agree in the first" \
+     "cycle of the internal reset, with the clock gates read as enables and scan_en held at 0. $own_pairs registers outside the groups" \
      "behind $gates have their partners' next state from any state in which those groups agree, every register" \
      "has it from any state in which the internal reset is high, and each group with its feeding registers" \
      "agrees in every cycle after the reset whatever values the other registers share"
