@@ -188,7 +188,7 @@ on the target of ``d8c5a5c`` (RTL of ``4a3bdac``, four threads) gave:
 =============================================== ============ ===========
 Job                                             Verdict      Time
 =============================================== ============ ===========
-all registers one to one, from any state        differs      15 s
+all registers one to one, from any state        no answer    15 s
 registers outside the three valid-marked        equal        2 s
 groups (5,179), from any state
 every register while reset is high              equal        3 s
@@ -200,7 +200,7 @@ search stage tags and held beam (44)            equal        19 s
 search data path (357)                          undecided    395 s
 =============================================== ============ ===========
 
-The first job must differ, because a valid-marked register holds where the
+The first job cannot pass: the six bits of reset history have no partner, and a valid-marked register holds where the
 frozen one reloads an unchanged value, and the two differ in states that the
 design never reaches (GR-2). The proof therefore covers 7,095 of the 7,463
 registers of release 1.1 in every cycle, and the other 368 only while reset
