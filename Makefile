@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/strip.mk
 include scripts/census.mk
 include scripts/power_census.mk
+include scripts/bench.mk
 
 # Sources and cells
 FLOW_HOME ?= /opt/orfs/flow

@@ -176,6 +176,25 @@ the gap in occasion numbers shows the loss. Its beats were all dropped as
 overrun anyway. A restart that the discarded occasion took is not lost: it is
 passed on to the next occasion that opens.
 
+The cycles around a drain start follow from this rule and are listed here
+because a sender can meet them. Let occasion A wait for its drain, which starts
+in cycle *d*, either *c* + 8 of A's ``last`` beat or the cycle after the
+previous drain's last read. Let occasion B close with its ``last`` beat presented
+in cycle *c*:
+
+============== ================================================================
+*c* − *d*      Outcome for B
+============== ================================================================
+−2 or less     judged while A still waits, so B is discarded
+−1 or more     judged in or after cycle *d*, while A drains, so B waits, and its
+               drain starts in the cycle after A's last read
+============== ================================================================
+
+The outcome is the same whatever the two occasions' k, restart or shift. A drains
+with its own k, restart and number, and B with its own. B's beats presented
+before cycle *d* − 1 find A waiting and are dropped as overrun, and so are those
+presented later that A has not yet read.
+
 From its start a drain issues 4,096 reads, one a cycle, for read index *r* from
 0 to 4,095:
 subband ⌊r/256⌋, beam ⌊r/16⌋ mod 16 and subcarrier 16·subband + (r mod 16). A
@@ -314,3 +333,22 @@ shifts from ``scan_in[i]`` to ``scan_out[i]`` along sixteen chains. The chains a
 stitched during layout. The scan flip-flops have an inverting output, so a
 chain may invert, and the scan definition written with the netlist gives each
 chain's order and inversion.
+
+Shift leaves every flip-flop with whatever was shifted in, and the macros may
+be written with any data while it runs, so the copy must be reset on the way
+back to functional mode. Let *s* be the first cycle with ``scan_en`` low after a
+shift. ``rst_n`` must be low in cycle *s*, and may be low for any number of
+cycles before and after it. With ``rst_n`` low from cycle *s* (or earlier) to
+cycle *b*:
+
+* From the first cycle with ``scan_en`` high to cycle *s* + 1, ``chain_out``,
+  ``result_out`` and ``scan_out`` carry scan data and are not specified, and
+  beats and slots presented in those cycles are lost to the chains.
+* From cycle *s* + 2, both chains pass through as in section Repeaters, and the
+  copy is in reset to cycle *b* + 2 and behaves from then on as after any reset
+  (section Reset) with *a* = *s*: the open fill, waiting and running drains,
+  queued reports and pending packet are gone, the settings are the defaults, the
+  occasion number is 0 and every subband's flag is clear.
+* The buffer and the stored averages hold arbitrary data. Because every flag is
+  clear, the first complete occasion stores R := S in every subband, and an
+  incomplete subband reports beam 0, hypothesis 0 and score 0 until then.

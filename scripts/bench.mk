@@ -1,0 +1,1 @@
+# Bench cover points and sweeps
