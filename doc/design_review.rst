@@ -3,7 +3,7 @@ Kumquat-BSEL design review
 
 The design plan was reviewed against the requirements before design work began.
 Each finding was worked through as a concrete case, and the plan was then fixed.
-Rows DR-1 to DR-13 are the findings of that review. Rows SR-1 to SR-5 are cases
+Rows DR-1 to DR-13 are the findings of that review. Rows SR-1 to SR-7 are cases
 that the plan left open and that *Kumquat-BSEL interface* now settles.
 
 Tests are named by their testbench runs (``workload``, ``reset``, ``config``,
@@ -162,6 +162,25 @@ Findings
      - Each occasion's k, restart and number are fixed when it opens and travel
        with it to its drain.
      - ``config``
+   * - SR-6
+     - medium
+     - The rule that judges a closing occasion one cycle after its ``last``
+       beat decided the cycle before a waiting occasion's drain start only by
+       reading, and the testbench guide kept it as an open point: with ``last``
+       in cycle *d* − 1 the occasion waits, with *d* − 2 it is discarded.
+     - *Kumquat-BSEL interface*, section The drain, states the outcome for
+       every offset of ``last`` against the drain start, whatever the k of
+       either occasion.
+     - ``edges`` (cover point HO, offsets −4 to +4)
+   * - SR-7
+     - medium
+     - Nothing said what the copy holds after scan shift or which reset brings
+       it back, although shift loads every flip-flop and may write the macros.
+     - *Kumquat-BSEL interface*, section Scan, requires ``rst_n`` low in the
+       first cycle with ``scan_en`` low, leaves the outputs unspecified until
+       the cycle after, and states that the copy then behaves as after any
+       reset with every flag clear.
+     - ``reset`` (cover point SC), gate-level runs of sign-off
 
 Points left unchanged
 ---------------------
