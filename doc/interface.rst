@@ -75,7 +75,8 @@ occasion that opens with nothing pending keeps the shift and k of the occasion
 opened before it, discarded or not. When a second packet arrives before a fill opens, its shift and k replace the
 first packet's, and the restart bits of the two are ORed, so that a requested
 restart is never lost. Restart is a one-time command: it applies to the next
-occasion that opens and is then cleared.
+occasion that opens and is then cleared. A restart passed on from a discarded
+occasion (section The drain) changes neither shift nor k.
 
 Result slot
 -----------
@@ -94,7 +95,8 @@ Bits   Field           Meaning
 39:12  score           score of the best pair, 28-bit two's complement
 11:4   (zero)
 3      restarted       the subband's average was started afresh (R := S)
-2      reports_dropped reports of this copy were dropped since its last report
+2      reports_dropped reports of this copy were dropped since the last report
+                       that entered its queue
 1      overrun         beats of this subband were dropped as overrun
 0      incomplete      fewer than 64 beats of this subband were written
 ====== =============== ========================================================
@@ -143,9 +145,12 @@ order of beats inside a subband), no faster than the previous drain frees them.
 Beats sent in another order, such as bit-reversed subcarriers, are dropped as
 overrun whenever they reach a subband that is still to be drained.
 
-A subband is complete when 64 of its beats were written during the occasion. The
-copy counts written beats and does not check for repeats, so each beat must be
-sent once.
+A subband is complete when at least 64 of its beats were written during the
+occasion. The copy counts writes and does not check for repeats. A beat sent
+twice is written and counted twice, and its word holds the later data, so a
+subband that gets repeats in place of some of its beats can be complete while
+some of its words still hold an earlier occasion's data. Each beat should
+therefore be sent once.
 
 Panel transform
 ---------------
@@ -187,7 +192,8 @@ in cycle *c*:
 ============== ================================================================
 −2 or less     judged while A still waits, so B is discarded
 −1 or more     judged in or after cycle *d*, while A drains, so B waits, and its
-               drain starts in the cycle after A's last read
+               drain starts in cycle *c* + 8 or, when A still drains then, in
+               the cycle after A's last read
 ============== ================================================================
 
 The outcome is the same whatever the two occasions' k, restart or shift. A drains
@@ -271,8 +277,9 @@ hypothesis and score, and these status bits:
 A report enters a two-entry queue 31 cycles after the drain's last read of its
 subband. With idle slots arriving, it appears on ``result_out`` 33 cycles after
 that read. A report that finds both entries taken is dropped. Room is
-counted after the cycle's placement, so an entry that leaves in the cycle in which
-a report arrives makes room for it.
+counted after the cycle's placement. The entry placed into the slot presented in
+cycle *n* leaves the queue in cycle *n* + 1, so a report that enters in cycle
+*n* + 1 finds room.
 
 The oldest queued report is placed into the slot presented on ``result_in`` in
 cycle *n* when that slot's ``valid`` is low and the copy is out of reset in cycle
@@ -290,15 +297,17 @@ Let ``rst_n`` be low in cycles *a* to *b* and high before and after.
   placed into slots presented in those cycles.
 * At the end of cycle *a* + 2 the copy discards all it holds: the open fill, the
   occasions waiting for or in their drain, beats in flight, queued reports, the
-  pending packet and the counters. The settings return to their defaults, the
+  pending packet, the counters and a pending ``reports_dropped`` mark. The
+  settings return to their defaults, the
   occasion number to 0 and every subband's flag is cleared. Beats kept in cycles
   up to *a* are discarded with the rest. The buffer contents are not cleared.
 * The first beat kept after reset is the one presented in cycle *b* + 2, and the
   first slot that can carry a report is the one presented in cycle *b* + 2.
 * Both chains pass through in every cycle, in reset too.
 
-``inst_id`` is sampled through a register. It must be held steady from at least
-two cycles before ``rst_n`` rises.
+``inst_id`` is sampled through a register. It must be held steady from cycle
+*b* − 1 of a reset to the next reset, and beats are kept and reports carry the
+value it holds then.
 
 Requests that meet
 ------------------
@@ -341,12 +350,15 @@ shift. ``rst_n`` must be low in cycle *s*, and may be low for any number of
 cycles before and after it. With ``rst_n`` low from cycle *s* (or earlier) to
 cycle *b*:
 
-* From the first cycle with ``scan_en`` high to cycle *s* + 1, ``chain_out``,
-  ``result_out`` and ``scan_out`` carry scan data and are not specified, and
-  beats and slots presented in those cycles are lost to the chains.
-* From cycle *s* + 2, both chains pass through as in section Repeaters, and the
-  copy is in reset to cycle *b* + 2 and behaves from then on as after any reset
-  (section Reset) with *a* = *s*: the open fill, waiting and running drains,
+* From the first cycle with ``scan_en`` high, ``chain_out`` and ``scan_out``
+  are not specified up to cycle *s* + 1, and ``result_out`` up to cycle
+  *s* + 2, because a report entry that shift left behind may be placed into the
+  slot presented in cycle *s*. Beats presented up to cycle *s* − 1 and slots
+  presented up to cycle *s* are lost to the chains.
+* From cycle *s* + 2, ``chain_out`` passes ``chain_in`` as in section
+  Repeaters, and from cycle *s* + 3 so does ``result_out``. The copy is in reset
+  from cycle *s* + 2 to cycle *b* + 2 and behaves from then on as after any
+  reset (section Reset) with *a* = *s*: the open fill, waiting and running drains,
   queued reports and pending packet are gone, the settings are the defaults, the
   occasion number is 0 and every subband's flag is clear.
 * The buffer and the stored averages hold arbitrary data. Because every flag is
