@@ -403,6 +403,27 @@ xcheck-case:
 	    echo "four-state check passed a floating scan_out, which it must not"; exit 1; \
 	else echo "four-state check failed a floating scan_out, as it must"; fi
 
+# Lockstep simulation of the RTL against release 1.1 on the bench's runs, and a gate
+# enable patch that it must fail
+.PHONY: lockstep lockstep-case
+LOCKSTEP_DIR := $(PROJECT_ROOT)/build/lockstep
+LOCKSTEP_RUNS ?=
+LOCKSTEP_CASE := tests/cases/lockstep/search_gate_without_reset_recent.diff
+
+lockstep:
+	scripts/lockstep/run --out $(LOCKSTEP_DIR)/run $(LOCKSTEP_RUNS)
+
+lockstep-case:
+	@rm -rf $(LOCKSTEP_DIR)/case && mkdir -p $(LOCKSTEP_DIR)/case && cp -r rtl $(LOCKSTEP_DIR)/case/rtl
+	@patch -s -d $(LOCKSTEP_DIR)/case -p1 < $(LOCKSTEP_CASE) || { echo "lockstep case: $(LOCKSTEP_CASE) does not apply"; exit 1; }
+	@if diff -rq rtl $(LOCKSTEP_DIR)/case/rtl > /dev/null; then echo "lockstep case: $(LOCKSTEP_CASE) changes nothing"; exit 1; fi
+	@if scripts/lockstep/run --rtl $(LOCKSTEP_DIR)/case/rtl --out $(LOCKSTEP_DIR)/case/run > $(LOCKSTEP_DIR)/case.log 2>&1; then \
+	    echo "lockstep passed $(LOCKSTEP_CASE), which it must not"; exit 1; \
+	elif grep -q "^lockstep: FAIL, differences in" $(LOCKSTEP_DIR)/case.log; then \
+	    grep -E "^\+test|first difference|^lockstep: FAIL" $(LOCKSTEP_DIR)/case.log | cut -c 1-160; \
+	    echo "lockstep failed $(LOCKSTEP_CASE), as it must"; \
+	else tail -5 $(LOCKSTEP_DIR)/case.log; echo "lockstep failed $(LOCKSTEP_CASE) for another reason"; exit 1; fi
+
 # Macro power check on a table with one macro clocked half the time, which must fail
 macro-power-case:
 	@if python3 scripts/macro_power.py tests/cases/macro_power/half_clocked_buffer.tsv > build/macro_power_case.log 2>&1; then \
