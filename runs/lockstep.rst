@@ -1,0 +1,169 @@
+Lockstep simulation against release 1.1
+=======================================
+
+The gating proof (*Gating proof against release 1.1*) leaves 368 registers of
+the gated RTL undecided after the reset: the correlation array's stream tags
+and the codebook search's data path. ``make lockstep`` runs the same registers
+in simulation instead. It builds the bench as ``tb/run.sh`` does, with the
+gated RTL as ``dut`` and release 1.1's RTL (``8412c9f``) beside it, and
+compares the two designs in every cycle of every bench run. This is a
+simulation over the bench's traffic and not a proof.
+
+Set-up
+------
+
+``scripts/lockstep/run`` takes release 1.1's ``rtl/`` from git into
+``build/lockstep/run/release_1_1`` and gives every module and package name the
+prefix ``release_1_1_``. ``scripts/lockstep/lockstep.sv`` is bound into
+``kumquat_bsel_tb`` and instantiates the old design on the bench's own
+``clk``, ``rst_n``, ``inst_id``, ``chain_in``, ``result_in``, ``scan_en`` and
+``scan_in``, so both designs see the same inputs in every cycle. The bench,
+the model and both RTLs are used unchanged. The runs are read from
+``design.json`` when the target starts, and further runs can be added::
+
+    make lockstep LOCKSTEP_RUNS="'+test=random +seed=3' '+test=random +seed=4'"
+
+The registers are paired by hierarchical name from the simulator's elaborated
+trees of both designs. Every register that release 1.1 has keeps its name and
+width in the gated RTL, so the map is the identity, and the only register
+without a partner is the new ``u_correlation.reset_history``. The groups are
+selected as the gating proof selects them (the gate that clocks a register and
+a pattern on its name), and the script fails unless they hold 11 and 357 bits.
+The full map, one line per register or array element, is written to
+``build/lockstep/run/registers.tsv``.
+
+============ ============================================================ =====
+Group        Registers (same name in both designs)                        Bits
+============ ============================================================ =====
+stream tags  ``u_correlation.input_first``, ``input_last``,               11
+             ``input_drain_start``, ``input_subband``, ``input_beam``
+search data  ``u_correlation.u_search.choose_imaginary[0:4]``,            357
+             ``invert[0:4]``, ``powers``, ``common``, ``pair_even``,
+             ``pair_odd``, ``score[0:3]``, ``lower_score``,
+             ``lower_digit``, ``upper_score``, ``upper_digit``,
+             ``candidate_score``, ``candidate_digit``, ``best_score``,
+             ``best_beam``, ``best_hypothesis``
+ports        ``chain_out``, ``result_out``, ``scan_out``                  609
+other        every other paired register, for information only            7,111
+============ ============================================================ =====
+
+A run passes when the ports, the stream tags and the search data agree in
+every compared cycle. It fails on any difference there, on a missing
+``BENCH PASS`` or ``BENCH FAIL`` line, on a time-out and when no cycle was
+compared, and the target fails when the build or the pairing fails.
+
+First compared cycle
+--------------------
+
+The comparison starts in the first cycle in which the internal reset
+(``u_reset.reset``) is low after it has been high, and goes on to the end of
+the run through every later reset. The registers see the internal reset two
+register stages behind ``rst_n``. Before it has acted, the registers that it
+does not set hold power-up values, which neither RTL defines, and the gating
+proof's claim also starts from the reset. Every run starts with the internal
+reset high in cycles 1 to 6, so cycle 7 is the first one compared. Both
+designs are read at the falling clock edge, where no register moves, and the
+cycle numbers are those of the bench's log.
+
+Result
+------
+
+The run below was made on a clean checkout of ``125789e`` with the committed
+bench, built by Verilator 5.046 on four threads. "Held" counts the compared
+cycles in which the new gate of the group was closed, which are the cycles in
+which release 1.1 reloads a register that the gated RTL holds. "Reset" counts
+the compared cycles with the internal reset high, which are the bench's resets
+in mid-traffic. The last four columns count the cycles in which any bit of the
+group differed.
+
+==================== ========= ===== ======= ======= ===== ====== ====== =====
+Run                  Compared  Reset Stream  Search  Ports Stream Search Other
+                     cycles          held    held          tags   data
+==================== ========= ===== ======= ======= ===== ====== ====== =====
+workload             98,726    0     90,440  90,434  0     0      0      0
+reset                49,879    16    20,673  20,842  0     0      0      0
+config               35,980    0     7,134   6,892   0     0      0      0
+extremes             20,557    0     4,069   3,922   0     0      0      0
+cophase              10,331    0     2,129   2,123   0     0      0      0
+incomplete           25,716    2     5,122   4,972   0     0      0      0
+overrun              18,936    0     2,066   2,023   0     0      0      0
+pending              39,288    0     6,436   6,319   0     0      0      0
+edges                85,922    43    12,504  13,466  0     0      0      0
+saturate             10,330    0     2,128   2,122   0     0      0      0
+random, seed 1       57,708    2     8,002   9,843   0     0      0      0
+random, seed 2       65,748    2     14,330  15,153  0     0      0      0
+random, seeds 3-22   1,223,149 85    243,898 267,749 0     0      0      0
+==================== ========= ===== ======= ======= ===== ====== ====== =====
+
+Every run gave ``BENCH PASS``. Over 32 runs and 1,742,270 compared cycles, no
+port, stream tag or search data register differed, and neither did any of the
+other paired registers. There is no finding to trace to the ports. The
+target's last line::
+
+    lockstep: PASS, 12 runs with no difference at the ports, the stream tags or the search data
+
+``make lockstep`` took 55.6 s from a clean build folder, of which 52 s is the
+build and 2.9 s the twelve runs. It rebuilds only when an input changes, and
+then takes about 4 s. The twenty extra seeds took 10.8 s with the bench
+built.
+
+Failing case
+------------
+
+``tests/cases/lockstep/search_gate_without_reset_recent.diff`` removes
+``reset_recent`` from the enable of ``u_search_gate``. ``make lockstep-case``
+applies it to a copy of ``rtl/`` in ``build/lockstep/case`` and passes only
+when the lockstep simulation reports a difference. It passed in 48.2 s:
+
+==================== ===== ====== ====== ======
+Run                  Bench Ports  Stream Search
+==================== ===== ====== ====== ======
+workload             PASS  0      0      36,895
+reset                PASS  0      0      14,144
+edges                PASS  0      0      6,313
+random, seed 1       PASS  0      0      2,801
+other eight runs     PASS  0      0      1,057 to 1,061
+==================== ===== ====== ====== ======
+
+Every run differs first in cycle 7::
+
+    lockstep: cycle 7, search_data differ in 5 items: u_correlation.u_search.choose_imaginary[3] 0/1
+    u_correlation.u_search.choose_imaginary[4] 0/1 u_correlation.u_search.invert[3] 0/1
+    u_correlation.u_search.invert[4] 0/1 u_correlation.u_search.upper_digit 0/2
+
+The values are gated RTL first, then release 1.1. Without ``reset_recent`` the
+search gate stays closed through the reset, so the pipeline keeps its
+power-up values while release 1.1 loads the decoded rotations of group 0. They
+differ until the first load opens the gate. In the reset run they differ again
+from four cycles after each reset in mid-drain until the next load (cycles
+15,041 to 16,638 after the reset in cycle 15,037, for example), and in the
+edges run after each of its one-cycle resets. The bench passes every run,
+because the running best changes only when ``stage_valid[4]`` marks a
+candidate, and by then the load has opened the gate and refilled the
+pipeline.
+
+Also run
+--------
+
+The mutant draws of *Clock gating of the idle register groups* (section
+Mutants) left one survivor in which the ``reset`` term of ``reset_recent`` is
+stuck at 0. The same comparison on that mutant gave no difference in any of
+the twelve runs, so over this traffic the one-cycle-later opening of the gates
+changes no register.
+
+Not covered
+-----------
+
+* Inputs that the bench does not drive. This is simulation of 32 runs, not a
+  proof, and the gating proof's open groups stay open.
+* Power-up values that differ between the designs. Both start from the
+  simulator's zero values, which is the agreement at the first reset that the
+  gating proof also assumes. With ``+verilator+rand+reset+2`` each design gets
+  its own values, and registers that no reset sets and that hold until their
+  first load (``best_score``, the accumulators) then differ in both releases
+  alike, so that mode is not used.
+* The six cycles of the first reset.
+* Scan shift. The committed bench holds ``scan_en`` at 0 in every run. Runs
+  that shift will be compared once ``design.json`` lists them.
+* The SRAM words, which are compared only through the registers that read
+  them, and unknown values, since the build is two-state.
