@@ -48,6 +48,15 @@ module lockstep_compare;
   int stream_closed = 0;
   int search_closed = 0;
   int reset_cycles = 0;
+  logic scan_sampled = 1'b0;
+  bit shifting = 1'b0;
+  int shift_cycles = 0;
+  int first_shift = -1;
+  int chain_unjudged_to = -1;
+  int result_unjudged_to = -1;
+  int after_shift_cycles = 0;
+  int after_shift_first = -1;
+  string after_shift_names;
 
   function automatic void note_difference(int group, string name, string current, string older);
     differences[group]++;
@@ -55,6 +64,10 @@ module lockstep_compare;
       names[group] = {names[group], " ", name, " ", current, "/", older};
     end
   endfunction
+
+  always @(posedge kumquat_bsel_tb.clk) begin
+    scan_sampled <= kumquat_bsel_tb.scan_en;
+  end
 
   // Compare once the first reset has ended
   // Registers settle at the rising edge and the bench drives its inputs at the falling edge, where no
@@ -68,24 +81,60 @@ module lockstep_compare;
       $display("lockstep: first reset ended, comparing from cycle %0d", first_compared);
     end
 
+    // Follow scan shift, which this cycle's state took from the cycle before
+    // Shift leaves every flip-flop with arbitrary data, which the two RTLs model differently because the
+    // chains are stitched in layout. Registers are therefore judged only up to a run's first shift, and the
+    // ports on, except from the first shift cycle up to cycle s + 1 (chain_out, scan_out) and s + 2
+    // (result_out), where s is the first cycle with scan_en low again.
+    if (comparing && scan_sampled) begin
+      if (first_shift < 0) begin
+        first_shift = kumquat_bsel_tb.cycle - 1;
+        $display("lockstep: scan shift from cycle %0d, registers no longer judged", first_shift);
+      end
+      shift_cycles++;
+      chain_unjudged_to = 32'h7fffffff;
+      result_unjudged_to = 32'h7fffffff;
+    end else if (shifting) begin
+      chain_unjudged_to = kumquat_bsel_tb.cycle;
+      result_unjudged_to = kumquat_bsel_tb.cycle + 1;
+    end
+    shifting = scan_sampled;
+
     if (comparing) begin
       for (int group = 0; group < GROUPS; group++) begin
         differences[group] = 0;
         names[group] = "";
       end
 
-      if (kumquat_bsel_tb.chain_out !== chain_out) begin
+      if (kumquat_bsel_tb.cycle > chain_unjudged_to && kumquat_bsel_tb.chain_out !== chain_out) begin
         note_difference(PORTS, "chain_out", $sformatf("%0h", kumquat_bsel_tb.chain_out), $sformatf("%0h", chain_out));
       end
-      if (kumquat_bsel_tb.result_out !== result_out) begin
+      if (kumquat_bsel_tb.cycle > result_unjudged_to && kumquat_bsel_tb.result_out !== result_out) begin
         note_difference(PORTS, "result_out", $sformatf("%0h", kumquat_bsel_tb.result_out),
                         $sformatf("%0h", result_out));
       end
-      if (kumquat_bsel_tb.scan_out !== scan_out) begin
+      if (kumquat_bsel_tb.cycle > chain_unjudged_to && kumquat_bsel_tb.scan_out !== scan_out) begin
         note_difference(PORTS, "scan_out", $sformatf("%0h", kumquat_bsel_tb.scan_out), $sformatf("%0h", scan_out));
       end
 
 `include "registers.svh"
+
+      // Count register differences after a shift apart, for information
+      if (first_shift >= 0) begin
+        for (int group = STREAM_TAGS; group < GROUPS; group++) begin
+          if (differences[group] != 0) begin
+            if (after_shift_first < 0) begin
+              after_shift_first = kumquat_bsel_tb.cycle;
+              after_shift_names = names[group];
+            end
+            after_shift_cycles++;
+            break;
+          end
+        end
+        for (int group = STREAM_TAGS; group < GROUPS; group++) begin
+          differences[group] = 0;
+        end
+      end
 
       for (int group = 0; group < GROUPS; group++) begin
         if (differences[group] != 0) begin
@@ -119,6 +168,9 @@ module lockstep_compare;
   final begin
     $display("LOCKSTEP cycles %0d from %0d to %0d", cycles_compared, first_compared, last_compared);
     $display("LOCKSTEP held stream %0d search %0d reset %0d", stream_closed, search_closed, reset_cycles);
+    $display("LOCKSTEP shift cycles %0d first %0d", shift_cycles, first_shift);
+    $display("LOCKSTEP after_shift differing_cycles %0d first %0d%s", after_shift_cycles, after_shift_first,
+             after_shift_names);
     for (int group = 0; group < GROUPS; group++) begin
       $display("LOCKSTEP group %s differing_cycles %0d first %0d%s", group_name[group], differing_cycles[group],
                first_cycle[group], first_names[group]);
