@@ -36,6 +36,7 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
 .PHONY: all synth floorplan place cts placed-def early picture check-floorplan check-floorplan-cases \
         check-placed check-placed-cases ci-flow clean-flow FORCE
 .PHONY: ci unit function xcheck xcheck-case check-cases clock-report clock-report-case mutant-cases mutant-proofs \
+        mutant-equivalence \
         views-manifest-case
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
         signoff-clock signoff-macro-power signoff-scan signoff-harness signoff-hold hold-drift hold-drift-case \
@@ -453,18 +454,24 @@ mutant-cases:
 	    echo "mutant cases passed a patch that changes nothing, which they must not"; exit 1; \
 	else grep "FAIL" build/mutant_cases_unchanged.log; echo "mutant cases failed a patch that changes nothing, as they must"; fi
 
-# Sequential proofs at the block's ports: a patch that changes nothing, two surviving mutants, and a mutant
-# that changes chain_out, which must fail
+# Sequential proofs at the block's ports: a patch that changes nothing, the surviving mutant that the part
+# proofs leave undecided, and a mutant that changes chain_out, which must fail
 MUTANT_PROOF_SECONDS ?= 1200
 mutant-proofs:
 	@status=0; \
-	for patch in repeater_unchanged search_valid_stuck drain_restart_inverted; do \
+	for patch in repeater_unchanged search_valid_stuck; do \
 	    scripts/mutant_proof/run --seconds $(MUTANT_PROOF_SECONDS) tests/cases/mutants/$$patch.diff || status=1; \
 	done; \
 	if scripts/mutant_proof/run --seconds 300 tests/cases/mutants/repeater_bit.diff > build/mutant_proof_case.log 2>&1; then \
 	    echo "mutant proof passed a changed chain_out, which it must not"; status=1; \
 	else grep "FAIL" build/mutant_proof_case.log; echo "mutant proof failed a changed chain_out, as it must"; fi; \
 	exit $$status
+
+# Part proofs of tests/cases/mutants/equivalence.tsv: the surviving mutants that change no output of the part
+# that holds them, and a mutant on each part that changes an output, which the proof must find
+MUTANT_PART_SECONDS ?= 1200
+mutant-equivalence:
+	MUTANT_PART_SECONDS=$(MUTANT_PART_SECONDS) scripts/mutant_proof/equivalence
 
 # Everything that CI runs
 ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit mutant-cases
