@@ -124,7 +124,14 @@ def main():
         print(f"{name:{width}}  {totals[name]:7d}  {', '.join(runs_hitting[name]) or '-'}")
         if totals[name] == 0:
             problems.append(f"no hit: {name}")
-    points = sorted({name.split()[0] for name in plan})
+    # Sum up each point
+    print(f"\n{'Point':6}  {'Bins':>4}  {'Hit':>4}  {'Fewest':>6}  {'Hits':>8}  Runs")
+    points = list(dict.fromkeys(name.split()[0] for name in plan))
+    for point in points:
+        names = [name for name in plan if name.split()[0] == point]
+        runs = sorted({run for name in names for run in runs_hitting[name]})
+        print(f"{point:6}  {len(names):4d}  {sum(1 for name in names if totals[name]):4d}  "
+              f"{min(totals[name] for name in names):6d}  {sum(totals[name] for name in names):8d}  {', '.join(runs)}")
     reached = sum(1 for name in plan if totals[name] > 0)
     print(f"\ncover points: {reached} of {len(plan)} bins hit, points {' '.join(points)}")
 
