@@ -1,0 +1,158 @@
+Surviving mutants of the gated RTL
+==================================
+
+Sign-off's mutation draws on the gated RTL (``4a3bdac``) left four survivors,
+listed in *Clock gating of the idle register groups*, section Mutants, and
+release 1.0's ``--seed 13`` draw left the drain restart flag. Each one was
+written by hand against the current RTL in ``tests/cases/mutants`` and run
+through the bench's twelve runs, and each survivor was then either proved
+unable to change an output or explained by a reading of the RTL.
+
+================================ ================ ============================= =========== =============
+Survivor                         Draw             Copy                          Bench runs  Outcome
+================================ ================ ============================= =========== =============
+``waiting_restart`` inverted     CI               ``waiting_restart_inverted``  12 pass     equal, proved
+``reset_recent`` without reset   CI, control      ``reset_recent_late``         12 pass     equal, proved
+``stage_valid[4]`` stuck at 1    ``--seed 7``     ``search_valid_stuck``        12 pass     undecided
+hold of ``report_subband[0]``    ``--seed 7``     ``report_subband_toggle``     12 pass     equal, proved
+``drain_restart`` inverted       1.0, seed 13     ``drain_restart_inverted``    12 fail     caught
+================================ ================ ============================= =========== =============
+
+The first is ``u_drain.waiting_restart``. The second is the ``reset`` term of
+``reset_recent`` stuck at 0. The third holds only in the update of
+``best_beam``, as sign-off's netlist of that draw has it, and the fourth is the
+hold path of ``report_subband[0]`` inverted, so that the bit toggles in every
+cycle in which the report fields do not load.
+
+Each copy applies the change as sign-off's mutated netlist does. A register
+that sign-off inverts is read inverted by every reader, and its hold path takes
+the inverted value, so it toggles on every edge of its own clock on which it
+does not load. Behind a clock gate that clock is the gated one.
+
+The drain restart copy is no longer the release 1.0 mutant
+----------------------------------------------------------
+
+In release 1.0 ``drain_restart`` was a register on ``clk`` with a load
+condition, so the inverted register toggled in every cycle. In the gated RTL
+it sits behind ``u_drain_gate`` and its ``always_ff`` has no hold branch, so
+sign-off's inversion leaves it nothing to toggle. Its only effect is that
+``beam_clear`` reads the complement, the same form that sign-off gives
+``u_drain.context_overrun[1]`` in its own CI draw. Every drain without a
+restart then clears the subband flags, and all twelve runs fail. The copy now
+has that form. The earlier copy, a register on ``clk`` that toggles in every
+cycle, can no longer be drawn, and it still passes every run, because no
+write can hold the drain while it reads a drain's first beam.
+
+Part proofs
+-----------
+
+``make mutant-equivalence`` runs ``scripts/mutant_proof/part`` over the rows of
+``tests/cases/mutants/equivalence.tsv``. A part is a few modules of the RTL,
+wired as ``kumquat_bsel`` wires them, with every input free in every cycle:
+
+================ ==========================================================
+Part             Modules
+================ ==========================================================
+``drain``        ``fill_control``, ``drain_sequencer``
+``correlation``  ``correlation_array``
+``back``         ``drain_sequencer``, ``beam_buffer``, ``correlation_array``
+================ ==========================================================
+
+Because the rest of the block is the same logic in both designs, equal
+outputs of the part give equal outputs of the block. The macro wrappers are
+replaced by black boxes whose pins are compared where the macro uses them
+(enable always, write and address while enabled, data while writing) and
+whose read data is a free input common to both designs. Every register behind
+a clock gate is moved onto ``clk`` with the gate's enable, and ``scan_en`` is
+held low. Both designs start from one arbitrary power-up state, and the part's
+outputs are judged from the cycle after its first reset. ``report`` is judged
+only where ``report_valid`` is set, because the result merger takes it only
+then. The prover is ABC: signal correspondence and then PDR.
+
+The ``reset_recent`` mutant differs from the RTL only in the first cycle of a
+reset, where its stream, update and search gates miss one edge. Its row
+checks one reset episode instead (``--episode 7``): from any state common to
+both designs, with reset high in the first cycle and every input free after
+it, the outputs agree for eight cycles and every register agrees in the last
+of them. The episode is unrolled and decided by SAT. In a cycle with reset
+low the two designs compute the same next state, so by induction over the
+cycles the outputs agree in every cycle, before reset too. An episode of six
+cycles also passes, and one of five fails, since the search's candidate needs
+five open edges to settle.
+
+======================================== ============ ========= ================ ========
+Row                                      Part         Expected  Result           Time
+======================================== ============ ========= ================ ========
+``waiting_restart_inverted``             drain        equal     proved           0.03 s
+``report_subband_toggle``                back         equal     proved           0.47 s
+``reset_recent_late``, episode of 7      correlation  equal     unsatisfiable    0.05 s
+``drain_context_k``                      drain        different frame 2          0.01 s
+``report_subband_inverted``              back         different frame 294        0.93 s
+``drain_restart_inverted``, episode      correlation  different satisfiable      0.05 s
+======================================== ============ ========= ================ ========
+
+The three cases that must differ are each caught by the bench as well:
+``drain_context_k`` by ``edges``, and the other two by all twelve runs.
+``report_subband_inverted`` is ``report_subband[0]`` inverted with its reader,
+which the report shows.
+
+Why the proved survivors hold
+-----------------------------
+
+``waiting_restart`` sits behind a gate that opens for ``close_accept`` and for
+``snapshot_valid``. It loads at ``close_accept``, toggles once at
+``snapshot_valid`` two cycles later, and is read only at the drain's launch,
+at least six cycles after ``close_accept``, so the reader always sees the right
+value. A reset between the two edges clears ``waiting_valid``, and no launch
+follows.
+
+``report_subband`` loads when beam 15 is averaged. The search started by the
+same load gives ``report_valid`` exactly 21 cycles later, so the bit has
+toggled 20 times when the merger reads it. Beams arrive in read order, 16
+reads apart, so no other beam 15 loads in between.
+
+The search's best beam is undecided
+-----------------------------------
+
+In the mutant ``best_beam`` also loads on search-gate edges where
+``stage_valid[4]`` is low, whenever ``stage_first[4]`` is set or the candidate
+beats ``best_score``. Such edges come only with a load that finds the search's
+stages no longer full, in its cycle and the four after it, and in the cycles of
+``reset_recent``. The entry then in stage 4 is always the held beam with group
+0, because the group counter rests at 0, and it is computed from that beam's
+values, which hold until the next load. That entry was compared when the
+beam's group 0 passed, so it cannot beat ``best_score``, and ``stage_first[4]``
+is set only for beam 0 right after beam 0, when the best beam is 0 anyway.
+After a reset every report is preceded by its subband's beam 0, group 0 stage,
+which loads ``best_beam`` in both designs. No input sequence was found that
+changes an output, and none is expected. The random run passes on the copy
+with seeds 3 to 100 as well.
+
+The proof needs the fact that a stalled candidate was already compared, a
+relation between 28-bit values that PDR does not find:
+
+=============================================== ======================================= ========
+Try on part ``back``                            Result                                  Time
+=============================================== ======================================= ========
+signal correspondence, then PDR                 undecided in frame 7                    1,200 s
+ABC ``dprove``                                  no difference in 19 frames,             1,320 s
+                                                interpolation undecided, stopped in PDR
+signal correspondence, then a bounded check     no difference in 289 frames, five       1,200 s
+                                                short of the first report after reset
+=============================================== ======================================= ========
+
+The mutant therefore stays a survivor.
+
+Not run
+-------
+
+* Sign-off's mutation check was not run again. Its own proof of a survivor
+  starts from zeros, judges every output in every cycle and stops after about
+  a minute, so these proofs do not change its verdict.
+* The block-level proofs of ``make mutant-proofs`` were not run again.
+* Before the first reset the proofs on the parts ``drain`` and ``back`` judge
+  nothing. Outside those parts, the registers that the two proved mutants
+  reach are reset, or loaded again before they are read, after the first
+  reset. The exception is the correlation macros' words, which are read only
+  under a subband flag that reset clears and that is set again only after all
+  sixteen words of the subband were written.
