@@ -8,7 +8,8 @@ that the plan left open and that *Kumquat-BSEL interface* now settles.
 
 Tests are named by their testbench runs (``workload``, ``reset``, ``config``,
 ``extremes``, ``cophase``, ``incomplete``, ``overrun``, ``pending``,
-``saturate`` and ``random`` with two seeds) or by the flow's own checks.
+``edges``, ``saturate`` and ``random`` with two seeds) or by the flow's own
+checks.
 
 Findings
 --------
@@ -282,3 +283,157 @@ elsewhere: whether each own enable is exactly release 1.1's and whether the
 read index changes only in read cycles (``make gating-proof``), insertion and
 skew with the new gates (clock report), and the timing models' least clock
 latency (model agreement on the four-instance harness).
+
+Test plan review
+----------------
+
+The test plan of release 1.3 (testbench guide, section Test plan) was reviewed
+by a reviewer who got only *Kumquat-BSEL interface*, the design plan and the
+test plan, and who hunted for behaviour that no run reaches. Rows TR-1 to TR-16
+are its findings. Where the interface left an outcome open, it now states the
+rule, and the model follows the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - TR-1
+     - high
+     - Every run sent idle slots and idle beats as zeros, so a merger that ORs
+       a report into a slot with payload, a repeater that clears idle payload,
+       or a keep that ignores ``valid`` would pass.
+     - Cover point IP: idle slots with random and all-ones payload while the
+       queue is empty and while a report is placed, and idle beats that carry
+       this copy's instance with ``config``, ``first``, ``last`` and restart
+       set.
+     - ``edges``
+   * - TR-2
+     - high
+     - After a discarded occasion B that took a packet with a restart, the
+       next occasion C could take the last drained occasion's settings, lose
+       the restart, or load the defaults with it.
+     - Cover point DC: C opening one cycle and more after B's judgement, with
+       and without its own packet, and two discards in a row. The interface
+       states that a carried restart changes neither shift nor k.
+     - ``edges``
+   * - TR-3
+     - high
+     - A restart was reached only as a field value. A design that clears the
+       flags when the restart occasion opens or closes, rather than when its
+       drain starts, or that forces R := S instead of clearing the flags,
+       would pass.
+     - Cover point RS: a restart occasion that waits while the previous one
+       drains, closing at the drain start and thousands of cycles into it, and
+       a restart occasion with an incomplete subband followed by that
+       subband's next complete occasion.
+     - ``edges``, ``incomplete``
+   * - TR-4
+     - high
+     - A beat for subband j is written when presented in the cycle of the
+       drain's last read of j and dropped one cycle earlier. No run met that
+       seam, so a free checked at the write cycle would pass.
+     - Cover point OB: beats at the last read of subbands 0 and 15 and one
+       cycle before, with and without a write holding that read.
+     - ``overrun``
+   * - TR-5
+     - high
+     - A drain start set by the end of the drain ahead, c + 8 against that
+       drain's last read, was reached only far from the seam, so a running
+       flag one cycle late would shift sixteen reports and pass.
+     - Cover point HS: c + 8 from one before to two after the last read, with
+       and without a held read. The interface gives the start after a
+       hand-over as c + 8 or the cycle after the last read.
+     - ``edges``
+   * - TR-6
+     - high
+     - With a full queue, an idle slot whose placement leaves the queue in the
+       cycle a report arrives makes room for it. No run placed the slot one
+       cycle either side, and the interface left the leave cycle open.
+     - Queue seam bins in cover point QF, and the interface states that the
+       entry placed into the slot presented in cycle n leaves in cycle n + 1.
+     - ``saturate``
+   * - TR-7
+     - high
+     - Every occasion was framed by ``first`` and ``last``, so a design that
+       opens on ``first``, closes on a packet's ``last`` or loads a pending
+       packet one cycle late would pass.
+     - Cover point FE: ``first`` in an open fill, an opener without
+       ``first``, a last-only occasion, a packet with ``first`` and ``last``
+       in a fill, and packets one cycle before and after an opener.
+     - ``config``
+   * - TR-8
+     - high
+     - The next occasion's opener right after ``last`` loads a new shift while
+       the closing occasion's last beats are still in the transform. No run
+       changed the shift there.
+     - Bins of cover point BB with another shift and the opener one to five
+       cycles after ``last``.
+     - ``overrun``
+   * - TR-9
+     - high
+     - Transform saturation was reached at shifts whose rounding needs no
+       carry into bit 20, so rounding in 20 bits would pass at shift 5 and
+       above.
+     - Bins of cover point TS with a full-scale panel at shifts 5, 12 and 15.
+     - ``extremes``
+   * - TR-10
+     - high
+     - The cycles that bound a reset (a beat at a is kept and then discarded,
+       beats at a + 1 and b + 1 are not kept, the first kept beat is at
+       b + 2) and an ``inst_id`` change in reset had no bins. The interface's
+       steady window for ``inst_id`` was worded loosely.
+     - Cover point RE with these cycles at reset lengths 1 and 4, and the
+       interface states that ``inst_id`` is held from cycle b − 1.
+     - ``reset``, ``config``
+   * - TR-11
+     - medium
+     - After scan shift, a report entry left by the shift could be placed into
+       the slot presented in cycle s, which the interface then required to
+       pass unchanged.
+     - The interface leaves ``result_out`` unspecified to cycle s + 2. Bins of
+       cover point SC: shifts of 1 and 467 cycles, ``rst_n`` low from before
+       the shift and in cycle s only, idle slots at s and s + 1.
+     - ``reset``, sign-off's gate-level runs
+   * - TR-12
+     - medium
+     - No run had a negative candidate ahead of the best, so an unsigned
+       compare would pass.
+     - A bin of cover point TB with a negative first score.
+     - ``cophase``
+   * - TR-13
+     - medium
+     - The count of written beats was stated only for single beats: a repeat
+       in place of a missing beat, and 65 or 128 writes, had no stated outcome.
+     - The interface states that a subband is complete at 64 writes or more
+       and that repeats count. The model followed, and keeps the buffer's
+       words across occasions. Bins of cover point IC: 63, 64 with a repeat,
+       65 and 128 writes.
+     - ``incomplete``
+   * - TR-14
+     - medium
+     - No run drained occasions 127 to 128 or 255 to 0, so a short or
+       saturating occasion counter would pass where discards alone wrap it.
+     - Cover point ON.
+     - ``pending``
+   * - TR-15
+     - low
+     - The result slot table said ``reports_dropped`` counts since the copy's
+       last report, the Reports section since the last report that entered
+       the queue, and a reset's effect on the mark was unstated.
+     - The table uses the queue wording, the Reset section lists the mark
+       among what reset discards, and a bin of cover point QF has a drop, a
+       reset and the next report.
+     - ``saturate``
+   * - TR-16
+     - low
+     - The test plan's reason why averaging can't saturate left out that the
+       macros hold arbitrary data after power-up and scan shift.
+     - The reason now rests on the flags, which every reset and restart
+       clears and only R := S sets, and the model asserts in every run that
+       sat24 never acts.
+     - every run
