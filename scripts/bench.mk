@@ -25,6 +25,7 @@ cover-points-case:
 
 # Bench runs against patched copies of the model or the bench, each of which must fail in the
 # phase named in the table, after that phase's first note
+BENCH_CASES ?= tests/cases/bench/runs.tsv
 bench-cases:
 	@mkdir -p build/bench_cases
 	@status=0; \
@@ -48,5 +49,5 @@ bench-cases:
 	    elif ! sed -n "$${miss_line}p" $$log | grep -qF "$$message"; then \
 	        echo "  FAIL, the first miss is not '$$message'"; sed -n "$${miss_line}p" $$log; status=1; \
 	    else sed -n "$${miss_line}p" $$log | sed 's/^.*Assertion failed in [^:]*: /  caught: /'; fi; \
-	done < tests/cases/bench/runs.tsv; \
+	done < $(BENCH_CASES); \
 	exit $$status
