@@ -474,7 +474,8 @@ mutant-equivalence:
 	MUTANT_PART_SECONDS=$(MUTANT_PART_SECONDS) scripts/mutant_proof/equivalence
 
 # Everything that CI runs
-ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit mutant-cases
+ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit mutant-cases mutant-equivalence \
+    cover-points cover-points-case bench-cases
 	@echo "ci: all checks passed"
 
 FORCE:

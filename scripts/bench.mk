@@ -27,27 +27,4 @@ cover-points-case:
 # phase named in the table, after that phase's first note
 BENCH_CASES ?= tests/cases/bench/runs.tsv
 bench-cases:
-	@mkdir -p build/bench_cases
-	@status=0; \
-	while IFS=$$'\t' read -r patch_name run phase message; do \
-	    case "$$patch_name" in ""|patch) continue ;; esac; \
-	    copy=build/bench_cases/$${patch_name%.diff}; \
-	    rm -rf $$copy; \
-	    mkdir -p $$copy; \
-	    cp -r rtl tb model design.json $$copy/; \
-	    if ! patch -s -d $$copy -p1 < tests/cases/bench/$$patch_name; then \
-	        echo "bench cases: $$patch_name does not apply"; status=1; continue; fi; \
-	    echo "bench cases: $$patch_name against +test=$$run"; \
-	    $$copy/tb/run.sh +test=$$run > $$copy/bench.log 2>&1; \
-	    log=$$copy/build/tb/bench/test-$$run.log; \
-	    phase_line=$$(grep -n -m 1 -F "$$phase" $$log | cut -d: -f1); \
-	    miss_line=$$(grep -n -m 1 "%Error" $$log | cut -d: -f1); \
-	    if [ ! -s $$log ] || grep -q "^BENCH PASS" $$log || [ -z "$$miss_line" ]; then \
-	        echo "  FAIL, the run passes or gives no verdict"; status=1; \
-	    elif [ -z "$$phase_line" ] || [ "$$miss_line" -lt "$$phase_line" ]; then \
-	        echo "  FAIL, the first miss comes before '$$phase'"; status=1; \
-	    elif ! sed -n "$${miss_line}p" $$log | grep -qF "$$message"; then \
-	        echo "  FAIL, the first miss is not '$$message'"; sed -n "$${miss_line}p" $$log; status=1; \
-	    else sed -n "$${miss_line}p" $$log | sed 's/^.*Assertion failed in [^:]*: /  caught: /'; fi; \
-	done < $(BENCH_CASES); \
-	exit $$status
+	scripts/bench_cases/run $(BENCH_CASES)
