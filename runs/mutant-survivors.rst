@@ -143,12 +143,80 @@ signal correspondence, then a bounded check     no difference in 289 frames, fiv
 
 The mutant therefore stays a survivor.
 
+Draws on the final bench
+------------------------
+
+Sign-off's mutation check ran on the final bench of release 1.3 (``08967aa``,
+the RTL unchanged) with the CI draw, the earlier seeds 7 and 13, and seeds 23
+and 41, which had never been run. Each took about three minutes on three
+threads (``signoff run signoff/kumquat_bsel.toml --only mutants --seed N``).
+
+============== ======== ======== ====================================================
+Draw           All      Control  Survivors
+============== ======== ======== ====================================================
+CI (no seed)   29 of 30 19 of 20 ``waiting_restart`` inverted, the ``reset`` term of
+                                 ``reset_recent`` stuck at 0 (both proved above)
+``--seed 7``   28 of 30 20 of 20 ``stage_valid[4]`` stuck at 1 for ``best_beam``
+                                 (undecided above), the hold of
+                                 ``report_subband[0]`` inverted (proved above)
+``--seed 13``  29 of 30 20 of 20 ``report_incomplete`` loaded at beam 14 instead of
+                                 15 (``beam_index == 4'd15`` with bit 0 of the
+                                 constant inverted)
+``--seed 23``  30 of 30 20 of 20 none
+``--seed 41``  29 of 30 19 of 20 ``reset_history[1]`` stuck at 0;
+                                 ``stage_valid[3]`` inverted in the search gate's
+                                 enable
+============== ======== ======== ====================================================
+
+Seed 13's draw differs from its earlier run on the bench before the review's
+phases, which caught every mutant, because the draw itself moved: its mutant 2
+is now another one. The three new survivors were written by hand
+(``report_incomplete_early``, ``reset_history_bit_stuck`` and
+``search_gate_stage_inverted`` in ``tests/cases/mutants``), and the bench's runs
+pass on each of them.
+
+``report_incomplete`` takes the subband's ``incomplete`` bit from beam 14 in
+place of beam 15. Both beams of a subband belong to one drain and carry the
+same complete flag, so the bit is the same. The part proof decides it:
+``report_incomplete_early`` on part ``back`` is proved in 110 s and is a row of
+``make mutant-equivalence``.
+
+``reset_history[1]`` stuck at 0 shortens the window in which ``reset_recent``
+holds the stream, update and search gates open after a reset, from seven cycles
+to two. The registers behind those gates then keep the data they held when
+reset started instead of the data that flows in the next five cycles. Reset has
+cleared every valid bit that marks them, and each is loaded again, with its
+valid bit, before anything reads it, so no output changes, as for the
+``reset`` term above. The part proof could not be set up, because the mutant
+leaves bit 1 unread, synthesis removes it, and the proof's start pairs the
+registers of both designs one to one. It stays a survivor with this reading.
+
+``stage_valid[3]`` inverted in the search gate's enable closes the gate only in
+a cycle where stage 3 holds a group and no other term holds it open. The
+search's groups enter in runs of sixteen, one a cycle, and reset clears every
+stage at once, so a group in stage 3 always has a neighbour in stage 2 or 4
+that keeps the gate open. The proof stayed undecided:
+
+=============================================== ======================================= ========
+Try                                             Result                                  Time
+=============================================== ======================================= ========
+part ``correlation``, signal correspondence,    undecided in frame 7                    600 s
+then PDR
+part ``search`` (``codebook_search`` alone),    undecided in frame 6                    600 s
+signal correspondence, then PDR
+=============================================== ======================================= ========
+
+The part ``search`` leaves the search's inputs free, which is wider than the
+block: on it ``search_valid_stuck`` shows a difference at frame 22 that the
+block cannot produce, so that part serves only mutants inside the search's
+own control. Both seed 41 survivors stay listed.
+
 Not run
 -------
 
-* Sign-off's mutation check was not run again. Its own proof of a survivor
-  starts from zeros, judges every output in every cycle and stops after about
-  a minute, so these proofs do not change its verdict.
+* Sign-off's own proof of a survivor starts from zeros, judges every output in
+  every cycle and stops after about a minute, so the part proofs do not change
+  its verdict, and the proved mutants still count as survivors in its draws.
 * The block-level proofs of ``make mutant-proofs`` were not run again.
 * Before the first reset the proofs on the parts ``drain`` and ``back`` judge
   nothing. Outside those parts, the registers that the two proved mutants
