@@ -207,3 +207,33 @@ Not covered
   interface leaves unspecified around one.
 * The SRAM words, which are compared only through the registers that read
   them, and unknown values, since the build is two-state.
+
+Final bench
+-----------
+
+``make lockstep`` ran again on a clean checkout of ``08967aa``, the final bench
+of release 1.3, on four threads. Every run passed with no difference at the
+ports, the stream tags or the search data in any judged cycle:
+
+============== ========= ===== ===== ====== ============
+Run            Compared  Reset Shift Judged After shift
+                                     diffs  (information)
+============== ========= ===== ===== ====== ============
+workload       98,726    0     0     0      0
+reset          97,373    81    768   0      5,480
+config         71,141    16    0     0      0
+extremes       25,719    0     0     0      0
+cophase        23,897    0     0     0      0
+incomplete     30,941    2     0     0      0
+overrun        64,432    0     0     0      0
+pending        63,906    0     0     0      0
+edges          346,338   220   0     0      0
+saturate       13,241    1     0     0      0
+random (1)     57,708    2     0     0      0
+random (2)     65,748    2     0     0      0
+============== ========= ===== ===== ====== ============
+
+"After shift" counts the cycles after the ``reset`` run's scan shifts in which
+some register differed, which is the search data reloaded under ``scan_en`` as
+described above. The twenty further random seeds were not run again on this
+bench.
