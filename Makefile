@@ -185,7 +185,7 @@ final: $(RESULTS)/6_final.gds
 ECO_SPEF_DIR ?=
 
 $(FLOW_DIR)/eco.sha256: FORCE
-	$(call hash_stamp,flow/eco.tcl flow/hold_repair.tcl flow/vt_recover.tcl)
+	$(call hash_stamp,flow/eco.tcl flow/hold_repair.tcl flow/hold_trim.tcl flow/vt_recover.tcl)
 
 $(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
@@ -271,7 +271,9 @@ hold-drift:
 	@$(FLOW_TOOL_ENV) HOLD_DRIFT_DB=$(FINAL_DB) HOLD_DRIFT_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef HOLD_DRIFT_REPORT=$(HOLD_DRIFT_DIR)/hold_signoff.rpt \
 	    FLOW_HOME=$(FLOW_HOME) THREADS=4 tools/router.sh scripts/hold_drift/endpoints.tcl > $(HOLD_DRIFT_DIR)/endpoints.log 2>&1 || \
 	    { tail -5 $(HOLD_DRIFT_DIR)/endpoints.log; exit 1; }
-	python3 scripts/hold_drift/drift.py --near 15 --out $(HOLD_DRIFT_DIR)/drift.tsv $(HOLD_DRIFT_STEPS)
+	python3 scripts/hold_drift/drift.py --near 15 --out $(HOLD_DRIFT_DIR)/drift.tsv $(HOLD_DRIFT_STEPS) \
+	    --router-ports $(REPORTS)/port_hold_eco.tsv --signoff-timing $(SIGNOFF_OUT)/timing/func/FF/sta.tsv \
+	    --ports-out $(HOLD_DRIFT_DIR)/ports.tsv
 
 # Drift on a step report with one line damaged, which must fail
 hold-drift-case: hold-drift
@@ -280,6 +282,12 @@ hold-drift-case: hold-drift
 	    > $(HOLD_DRIFT_DIR)/case.log 2>&1; then \
 	    echo "hold drift passed a damaged report, which it must not"; exit 1; \
 	else grep "FAIL" $(HOLD_DRIFT_DIR)/case.log; echo "hold drift failed a damaged report, as it must"; fi
+	@sed -f tests/cases/hold_drift/optimistic_port.sed $(REPORTS)/port_hold_eco.tsv > $(HOLD_DRIFT_DIR)/case_ports.tsv
+	@if python3 scripts/hold_drift/drift.py eco=$(REPORTS)/hold_eco.rpt signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt \
+	    --router-ports $(HOLD_DRIFT_DIR)/case_ports.tsv --signoff-timing $(SIGNOFF_OUT)/timing/func/FF/sta.tsv \
+	    > $(HOLD_DRIFT_DIR)/case_ports.log 2>&1; then \
+	    echo "hold drift passed a port that the router reads above sign-off, which it must not"; exit 1; \
+	else grep "FAIL" $(HOLD_DRIFT_DIR)/case_ports.log; echo "hold drift failed a port that the router reads above sign-off, as it must"; fi
 
 signoff-harness:
 	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
@@ -298,9 +306,11 @@ views: $(RESULTS)/7_eco.gds
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
 	@for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(VIEW_ENV) tools/router.sh flow/views.tcl \
+	    VIEW_CORNER=$$corner VIEW_REFERENCE=$(VIEWS_LOG_DIR)/reference_$$corner.tsv $(VIEW_ENV) tools/router.sh flow/views.tcl \
 	        > $(VIEWS_LOG_DIR)/views_$$corner.log 2>&1 || { tail -5 $(VIEWS_LOG_DIR)/views_$$corner.log; exit 1; }; \
 	    grep "^views:" $(VIEWS_LOG_DIR)/views_$$corner.log; \
+	    python3 scripts/views_latency.py --lib $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib --corner $$corner \
+	        --reference $(VIEWS_LOG_DIR)/reference_$$corner.tsv || exit 1; \
 	done
 	VIEW_MODE=shift VIEW_CORNER=SS $(VIEW_ENV) tools/router.sh flow/views.tcl > $(VIEWS_LOG_DIR)/views_shift.log 2>&1
 	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
@@ -317,6 +327,11 @@ views-manifest-case: views
 	    --out $(VIEWS_LOG_DIR)/case_manifest.tsv > $(VIEWS_LOG_DIR)/case.log 2>&1; then \
 	    echo "views manifest passed a DEF that sign-off did not judge, which it must not"; exit 1; \
 	else grep "^FAIL" $(VIEWS_LOG_DIR)/case.log; echo "views manifest failed a DEF that sign-off did not judge, as it must"; fi
+	@sed -f tests/cases/views/no_late_latency.sed $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib > $(VIEWS_LOG_DIR)/case_latency.lib
+	@if python3 scripts/views_latency.py --lib $(VIEWS_LOG_DIR)/case_latency.lib --corner FF \
+	    --reference $(VIEWS_LOG_DIR)/reference_FF.tsv > $(VIEWS_LOG_DIR)/case_latency.log 2>&1; then \
+	    echo "views latency passed a model without a late clock latency, which it must not"; exit 1; \
+	else grep "FAIL" $(VIEWS_LOG_DIR)/case_latency.log; echo "views latency failed a model without a late clock latency, as it must"; fi
 
 # Agreement of the SS, TT and FF timing views with flat timing of the four-copy harness
 model-agreement: views

@@ -35,8 +35,14 @@ set_load 4 [get_ports {chain_out* result_out*}]
 set_load 10 [get_ports scan_out*]
 
 # Port budgets from the mean clock arrival
+# The layout flow loads two corners at once and names the register that is
+# nearest the mean at the fast corner, as sign-off finds it with that corner alone.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::sdc_reference_pin]} {
+    set outside [list -clock clk -reference_pin $::sdc_reference_pin]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # Chain and result buses
 set_input_delay {*}$outside -max 316 [get_ports {chain_in* result_in*}]

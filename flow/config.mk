@@ -97,19 +97,30 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 # Timing repair
 # The clock tree, global route and ECO steps repair setup first, then hold
 # with delay cells alone. Each hold margin covers what hold slack loses from
-# that step to sign-off. Outputs keep 6 ps of hold slack at FF beyond the
-# uncertainty, because abutted copies time 4 to 6 ps worse. Inputs, which
-# lose more, have margins of their own, and the ECO counts them from the
-# block's earliest clock arrival, which the timing model states.
+# that step to sign-off. Port paths count from the register nearest the mean
+# clock arrival at FF, as sign-off's do. Outputs are aimed 17 ps beyond the
+# others, because the four-copy strip times them from that register's late
+# arrival without the common clock path that the router credits. Inputs have
+# margins of their own, since they lose more on the way.
 export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export HOLD_MARGIN_PORTS = 6
+export HOLD_MARGIN_PORTS = 17
+export HOLD_INPUT_EXTRACTION_LOSS = 6
 export HOLD_MARGIN_CTS = 3
 export HOLD_MARGIN_INPUTS_CTS = 19
 export HOLD_MARGIN_GLOBAL_ROUTE = 1
-export HOLD_MARGIN_INPUTS_GLOBAL_ROUTE = 11
+export HOLD_MARGIN_INPUTS_GLOBAL_ROUTE = 14
 export HOLD_MARGIN_ECO = 1
-export HOLD_MARGIN_INPUTS_ECO = 4
+export HOLD_MARGIN_INPUTS_ECO = 14
+
+# Hold trim at the ECO, in ps of hold slack beyond the uncertainty
+export HOLD_TRIM_MARGIN = 2
+export HOLD_TRIM_MARGIN_INPUTS = 14
+export HOLD_TRIM_MARGIN_OUTPUTS = 17
+
+# Setup margins of the clock tree and global route repairs, in ps at SS
+export SETUP_MARGIN_CTS = 12
+export SETUP_MARGIN_GLOBAL_ROUTE = 12
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -121,5 +132,6 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_post_global.tcl
 
-# Leakage recovery at the ECO, setup margin at SS in ps
-export VT_RECOVER_SETUP_MARGIN = 23
+# Leakage recovery at the ECO
+# Most that the router read setup better than sign-off at an endpoint, in ps
+export VT_RECOVER_SIGNOFF_LOSS = 3

@@ -259,17 +259,16 @@ estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 
 # Time the ports against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
+estimate_parasitics -placement
+read_port_budgets $::env(REPAIR_SDC_FILE)
 estimate_parasitics -placement
 
 # Repair hold with delay cells, then setup, then what setup took from hold
 # Setup repair mends the hold misses that it finds with plain buffers, so the
 # delay cells go in first.
-source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
 repair_hold_with_delay_cells $::env(HOLD_MARGIN_CTS) $::env(HOLD_MARGIN_INPUTS_CTS) $::env(REPAIR_SDC_FILE)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_CTS) -repair_tns 100 -verbose
 repair_hold_with_delay_cells $::env(HOLD_MARGIN_CTS) $::env(HOLD_MARGIN_INPUTS_CTS) $::env(REPAIR_SDC_FILE)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -40,9 +40,7 @@ if { $spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_di
 
 # Time the ports against the routed tree, with the flow's cell bars
 source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC_FILE)
-set_propagated_clock [all_clocks]
+read_port_budgets $::env(REPAIR_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Report what is left to repair
@@ -53,14 +51,18 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set before [eco_net_pins $block]
 
-# Repair on the extracted wires, setup only where it fails, so that cells on met paths keep their size
+# Take out the delay cells that the extracted wires show unneeded
 remove_fillers
 global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/hold_trim.tcl
+
+# Repair on the extracted wires, setup only where it fails, so that cells on met paths keep their size
+# Hold is repaired only where the trim left a miss, and the ends that meet keep what they have.
 repair_design
 if { [sta::worst_slack -max] < 0 } {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-repair_hold_with_delay_cells $::env(HOLD_MARGIN_ECO) $::env(HOLD_MARGIN_INPUTS_ECO) $::env(REPAIR_SDC_FILE) 1
+repair_hold_with_delay_cells $::env(HOLD_MARGIN_ECO) $::env(HOLD_MARGIN_INPUTS_ECO) $::env(REPAIR_SDC_FILE) $::hold_repair_missed_only
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -107,6 +109,7 @@ puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
 write_hold_endpoints eco
+write_port_hold eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Report hold at FF on the port paths, which must keep 6 ps beyond the uncertainty

@@ -4,59 +4,71 @@
 if { [info exists ::env(ROUTER_TIMING_HOOK)] } {
   source $::env(ROUTER_TIMING_HOOK)
 }
-
-# Return a pin's earliest rising clock arrival
-proc hold_clock_arrival { pin } {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
-  if { $path == "NULL" } {
-    return ""
-  }
-  return [$path arrival]
+if { ![info exists ::hold_repair_missed_only] } {
+  set ::hold_repair_missed_only {}
 }
 
-# Repair hold with the delay cells alone, port paths aimed further
+# Return the register nearest the mean clock arrival at a corner
+# Sign-off times one corner a session and counts the port budgets from this
+# register at each. With two corners loaded, the budgets' own choice weighs
+# both, so the flow names the fast corner's register, where hold binds.
+proc port_reference_pin { corner } {
+  set found [::clock_arrival::sinks clk]
+  if { ![dict exists $found $corner] } {
+    error "hold repair: no clock arrivals at the $corner corner, so the clock tree is missing"
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin
+  puts [format "port budgets: from %s, %.2f ps from the mean of %.2f ps at the %s corner" $name $gap $mean $corner]
+  return $pin
+}
+
+# Read the constraints against the built tree, with the port budgets counted from the fast corner's register
+# The router's extraction reads the input pins' nets slower than sign-off's
+# extraction, so the router's input budgets start HOLD_INPUT_EXTRACTION_LOSS
+# earlier, which keeps its input hold at or below sign-off's.
+proc apply_port_budgets { sdc_file } {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set_input_delay -clock clk -reference_pin $::sdc_reference_pin -min [expr {-$::env(HOLD_INPUT_EXTRACTION_LOSS)}] \
+    [all_inputs -no_clocks]
+}
+
+proc read_port_budgets { sdc_file } {
+  unset -nocomplain ::sdc_reference_pin
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set ::sdc_reference_pin [port_reference_pin fast]
+  apply_port_budgets $sdc_file
+}
+
+# Repair hold with delay cells alone, port paths aimed further
 # Buffers are barred for the repair, because a delay cell gives about half as
 # much delay again for its area. The ports' minimum delays are moved for the
 # repair alone and the constraints are read again afterwards. Outputs are aimed
-# HOLD_MARGIN_PORTS beyond the others, and inputs at their own margin. On the
-# routed layout, inputs count from the earliest clock arrival in the block
-# rather than from the mean, because the timing model gives that arrival as
-# its clock pin's least latency, and the SRAMs, clocked ahead of their
-# registers, set it. The estimates before routing put the SRAMs up to 20 ps
-# further ahead than the routed wires do, so they count from the mean.
-proc repair_hold_with_delay_cells { margin input_margin sdc_file {inputs_from_earliest 0} } {
-  set ::clock_tree_built 1
-  set outside [at_mean_arrival clk]
-  set advance 0.0
-  if { $inputs_from_earliest } {
-    set position [lsearch -exact $outside -reference_pin]
-    if { $position < 0 } {
-      error "hold repair: the port budgets have no reference pin, so the clock tree is missing"
-    }
-    set reference [lindex $outside [expr {$position + 1}]]
-    set earliest ""
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-      set arrival [hold_clock_arrival $pin]
-      if { $arrival != "" && ($earliest == "" || $arrival < $earliest) } {
-        set earliest $arrival
-      }
-    }
-    set advance [expr {([hold_clock_arrival $reference] - $earliest) * 1e12}]
-    puts [format "hold repair: inputs count from the earliest clock arrival, %.1f ps ahead of the mean" $advance]
-  }
-  set_input_delay {*}$outside -min [expr {$margin - $input_margin - $advance}] [all_inputs -no_clocks]
+# HOLD_MARGIN_PORTS beyond the others, and inputs at their own margin, both
+# from the register that the port budgets count from.
+proc repair_hold_with_delay_cells { margin input_margin sdc_file {options {}} } {
+  set outside [list -clock clk -reference_pin $::sdc_reference_pin]
+  set_input_delay {*}$outside -min [expr {$margin - $input_margin - $::env(HOLD_INPUT_EXTRACTION_LOSS)}] [all_inputs -no_clocks]
   set_output_delay {*}$outside -min [expr {-$::env(HOLD_MARGIN_PORTS)}] [all_outputs]
 
   set buffers [get_lib_cells {BUF*}]
   set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   set_dont_use $buffers
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin -verbose {*}$options
   unset_dont_use $buffers
   set_dont_use $::env(DONT_USE_CELLS)
 
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
+  apply_port_budgets $sdc_file
 }
 
 # Write the endpoints near a hold miss at the fast corner
@@ -65,4 +77,20 @@ proc write_hold_endpoints { stage } {
   report_checks -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 60 -format end -digits 2 > $report
   puts "hold endpoints at $stage written to $report"
+}
+
+# Write the worst hold slack at the fast corner of every input and output port
+proc write_port_hold { stage } {
+  set report $::env(REPORTS_DIR)/port_hold_$stage.tsv
+  set stream [open $report w]
+  puts $stream "port\tdirection\tslack_ps"
+  foreach {direction ports side} [list input [all_inputs -no_clocks] -from output [all_outputs] -to] {
+    foreach port $ports {
+      set path [lindex [find_timing_paths -path_delay min -corner fast $side $port -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]
+      puts $stream "[get_full_name $port]\t$direction\t$slack"
+    }
+  }
+  close $stream
+  puts "port hold at $stage written to $report"
 }

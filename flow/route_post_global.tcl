@@ -1,9 +1,8 @@
 # After global routing
 
 source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC_FILE)
-set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+read_port_budgets $::env(REPAIR_SDC_FILE)
 estimate_parasitics -global_routing
 write_hold_endpoints global_route_start
 
@@ -18,7 +17,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Repair hold with delay cells, then setup, then what setup took from hold
 estimate_parasitics -global_routing
 repair_hold_with_delay_cells $::env(HOLD_MARGIN_GLOBAL_ROUTE) $::env(HOLD_MARGIN_INPUTS_GLOBAL_ROUTE) $::env(REPAIR_SDC_FILE)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_GLOBAL_ROUTE) -repair_tns 100 -verbose
 repair_hold_with_delay_cells $::env(HOLD_MARGIN_GLOBAL_ROUTE) $::env(HOLD_MARGIN_INPUTS_GLOBAL_ROUTE) $::env(REPAIR_SDC_FILE)
 global_route -start_incremental
 detailed_placement

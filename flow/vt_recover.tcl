@@ -28,11 +28,24 @@ proc vt_limits { } {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
-# Swap one cell to its twin and take it back where setup falls below the margin, hold gets worse or the limits do
-proc vt_try { cell master twin margin hold_floor limits_ceiling } {
+# Return the worst setup slack through a cell's outputs
+proc vt_cell_slack { cell } {
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if { [string is double -strict $pin_slack] } {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  return $slack
+}
+
+# Swap one cell to its twin and take it back where its paths fall below the bound, the worst path gets worse,
+# hold gets worse or the limits do
+proc vt_try { cell master twin bound worst_floor hold_floor limits_ceiling } {
   replace_cell $cell $twin
   set reason ""
-  if { [sta::worst_slack -max -corner slow] < $margin } {
+  if { [vt_cell_slack $cell] < $bound || [sta::worst_slack -max -corner slow] < $worst_floor } {
     set reason setup
   } elseif { [sta::worst_slack -min -corner fast] < $hold_floor } {
     set reason hold
@@ -86,17 +99,17 @@ set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
 puts "vt recovery: $slvt_cells SLVT cells with an LVT twin, $clock_cells on the clock network, $untouchable dont_touch, [llength $candidates] to try"
 
 # Record the state before
-set margin $::env(VT_RECOVER_SETUP_MARGIN)
+# A swap must leave every path through the cell above the worst path before
+# the step by the most that the router has read setup better than sign-off, so
+# that the swaps can't set sign-off's worst path.
 lassign [vt_timing] setup_before hold_before hold_slow_before
+set bound [expr {$setup_before + $::env(VT_RECOVER_SIGNOFF_LOSS)}]
 set limits_before [vt_limits]
 set leakage_before [vt_leakage slow]
 set leakage_fast_before [vt_leakage fast]
 puts [format "vt recovery: before, setup %.2f ps at SS, hold %.2f ps at FF and %.2f ps at SS, %d slew and load violations" \
   $setup_before $hold_before $hold_slow_before $limits_before]
-if { $setup_before < $margin } {
-  puts [format "vt recovery: setup at SS is below the margin of %.1f ps, so no cell is swapped" $margin]
-  set candidates {}
-}
+puts [format "vt recovery: paths through a swapped cell keep at least %.2f ps at SS" $bound]
 
 # Swap the cells one at a time, most slack first, and check the limits after every 50 swaps
 # The limit counts scan the whole design, so a batch that raises them is taken
@@ -105,16 +118,22 @@ set swapped 0
 set tried 0
 set refused [dict create setup 0 hold 0 limits 0]
 set batch {}
+set remaining [llength $candidates]
 foreach candidate $candidates {
   lassign $candidate name slack cell master twin
-  set reason [vt_try $cell $master $twin $margin $hold_before ""]
-  if { $reason eq "" } {
-    lappend batch $candidate
-  } else {
-    dict incr refused $reason
-  }
   incr tried
-  if { [llength $batch] == 50 || ($tried == [llength $candidates] && [llength $batch] > 0) } {
+  incr remaining -1
+  if { $slack < $bound } {
+    dict incr refused setup
+  } else {
+    set reason [vt_try $cell $master $twin $bound $setup_before $hold_before ""]
+    if { $reason eq "" } {
+      lappend batch $candidate
+    } else {
+      dict incr refused $reason
+    }
+  }
+  if { [llength $batch] == 50 || ($remaining == 0 && [llength $batch] > 0) } {
     if { [vt_limits] > $limits_before } {
       puts "vt recovery: a batch of [llength $batch] swaps raised the limit violations, so it is tried again one by one"
       foreach entry [lreverse $batch] {
@@ -123,7 +142,7 @@ foreach candidate $candidates {
       }
       foreach entry $batch {
         lassign $entry name slack cell master twin
-        set reason [vt_try $cell $master $twin $margin $hold_before $limits_before]
+        set reason [vt_try $cell $master $twin $bound $setup_before $hold_before $limits_before]
         if { $reason eq "" } {
           incr swapped
         } else {
@@ -151,7 +170,7 @@ puts "vt recovery: [dict get $refused setup] kept SLVT for setup, [dict get $ref
 puts [format "vt recovery: leakage at SS (slow corner, 100 C) %.4f mW before, %.4f mW after, %.4f mW saved" \
   $leakage_before $leakage_after [expr {$leakage_before - $leakage_after}]]
 puts [format "vt recovery: leakage at FF (fast corner) %.4f mW before, %.4f mW after" $leakage_fast_before $leakage_fast_after]
-puts [format "vt recovery: func setup at SS %.2f ps before, %.2f ps after (margin %.1f ps)" $setup_before $setup_after $margin]
+puts [format "vt recovery: func setup at SS %.2f ps before, %.2f ps after (bound %.2f ps)" $setup_before $setup_after $bound]
 puts [format "vt recovery: func hold at FF %.2f ps before, %.2f ps after; at SS %.2f ps before, %.2f ps after" \
   $hold_before $hold_after $hold_slow_before $hold_slow_after]
 puts "vt recovery: $limits_before slew and load violations before, $limits_after after"
@@ -165,14 +184,13 @@ set_propagated_clock [all_clocks]
 set shift_setup [sta::worst_slack -max -corner slow]
 set shift_hold [sta::worst_slack -min -corner fast]
 puts [format "vt recovery: shift setup at SS %.2f ps, hold at FF %.2f ps" $shift_setup $shift_hold]
-if { $shift_setup < $margin || $shift_hold < 0 } {
-  error "vt recovery: the shift mode misses its margin"
+if { $shift_setup < $setup_before || $shift_hold < 0 } {
+  error "vt recovery: the shift mode falls below the functional worst path, or misses hold"
 }
 
 # Restore the functional constraints and check that they time as before
 unset_case_analysis [get_ports scan_en]
-read_sdc $::env(REPAIR_SDC_FILE)
-set_propagated_clock [all_clocks]
+apply_port_budgets $::env(REPAIR_SDC_FILE)
 lassign [vt_timing] setup_restored hold_restored
 if { abs($setup_restored - $setup_after) > 0.01 || abs($hold_restored - $hold_after) > 0.01 } {
   error [format "vt recovery: func reads setup %.2f ps and hold %.2f ps after the shift timing, against %.2f and %.2f ps" \
