@@ -43,6 +43,18 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$name.spef
 read_spef $out/$name.spef
 
+# Record the early and late clock arrival of the register that the port budgets count from
+set outside [at_mean_arrival clk]
+set reference [lindex $outside [expr {[lsearch -exact $outside -reference_pin] + 1}]]
+set vertex [lindex [$reference vertices] 0]
+set early [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival] * 1e12}]
+set late [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] * 1e12}]
+set table [open $::env(VIEW_REFERENCE) w]
+puts $table "corner\tregister\tearly_ps\tlate_ps"
+puts $table [format "%s\t%s\t%.2f\t%.2f" $corner [get_full_name $reference] $early $late]
+close $table
+puts [format "views: port budgets count from %s, clocked %.2f to %.2f ps at %s" [get_full_name $reference] $early $late $corner]
+
 # Write the timing model with the port clock latencies, and no source latency
 # Delay arcs come out without the derates and check arcs with them. A top that
 # derates cell delays, as the harness does, counts the 5 % once.
