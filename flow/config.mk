@@ -110,11 +110,11 @@ export HOLD_MARGIN_CTS = 3
 export HOLD_MARGIN_INPUTS_CTS = 19
 export HOLD_MARGIN_GLOBAL_ROUTE = 1
 export HOLD_MARGIN_INPUTS_GLOBAL_ROUTE = 14
-export HOLD_MARGIN_ECO = 1
+export HOLD_MARGIN_ECO = 3
 export HOLD_MARGIN_INPUTS_ECO = 14
 
 # Hold trim at the ECO, in ps of hold slack beyond the uncertainty
-export HOLD_TRIM_MARGIN = 2
+export HOLD_TRIM_MARGIN = 5
 export HOLD_TRIM_MARGIN_INPUTS = 14
 export HOLD_TRIM_MARGIN_OUTPUTS = 17
 
