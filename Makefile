@@ -448,8 +448,9 @@ unit:
 	done
 
 # Bench runs against the hand-written mutants of tests/cases/mutants, each of which must fail
+MUTANT_CASE_JOBS ?= 3
 mutant-cases:
-	scripts/mutant_cases
+	MUTANT_CASE_JOBS=$(MUTANT_CASE_JOBS) scripts/mutant_cases
 	@if scripts/mutant_cases --table tests/cases/mutants/unchanged_runs.tsv > build/mutant_cases_unchanged.log 2>&1; then \
 	    echo "mutant cases passed a patch that changes nothing, which they must not"; exit 1; \
 	else grep "FAIL" build/mutant_cases_unchanged.log; echo "mutant cases failed a patch that changes nothing, as they must"; fi
@@ -470,12 +471,27 @@ mutant-proofs:
 # Part proofs of tests/cases/mutants/equivalence.tsv: the surviving mutants that change no output of the part
 # that holds them, and a mutant on each part that changes an output, which the proof must find
 MUTANT_PART_SECONDS ?= 1200
+MUTANT_PART_JOBS ?= 4
 mutant-equivalence:
-	MUTANT_PART_SECONDS=$(MUTANT_PART_SECONDS) scripts/mutant_proof/equivalence
+	MUTANT_PART_SECONDS=$(MUTANT_PART_SECONDS) MUTANT_PART_JOBS=$(MUTANT_PART_JOBS) scripts/mutant_proof/equivalence
 
-# Everything that CI runs
-ci: function ci-flow equivalence early xcheck check-cases ci-layout-checks unit mutant-cases mutant-equivalence \
-    cover-points cover-points-case bench-cases
+# Everything that CI runs, in two lanes side by side
+# Each lane's make is held to one job, because some checks and their cases share a
+# folder (xcheck, scan-shift, harness). The layout lane's steps use up to eight threads
+# and the bench lane's up to four, which keeps CI within twelve.
+CI_LAYOUT_LANE := ci-flow equivalence early xcheck check-cases ci-layout-checks bench-cases mutant-cases
+CI_BENCH_LANE := function mutant-equivalence unit cover-points cover-points-case
+CI_LANE = $(MAKE) --no-print-directory -j1
+
+ci:
+	@echo "ci: layout lane: $(CI_LAYOUT_LANE)"
+	@echo "ci: bench lane: $(CI_BENCH_LANE)"
+	@( BENCH_CASE_JOBS=2 MUTANT_CASE_JOBS=2 $(CI_LANE) $(CI_LAYOUT_LANE) 2>&1 | sed -u 's/^/layout | /' ) & layout=$$!; \
+	( MUTANT_PART_JOBS=4 $(CI_LANE) $(CI_BENCH_LANE) 2>&1 | sed -u 's/^/bench  | /' ) & bench=$$!; \
+	status=0; \
+	wait $$layout || { echo "ci: FAIL in the layout lane"; status=1; }; \
+	wait $$bench || { echo "ci: FAIL in the bench lane"; status=1; }; \
+	exit $$status
 	@echo "ci: all checks passed"
 
 FORCE:

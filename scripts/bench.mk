@@ -26,5 +26,6 @@ cover-points-case:
 # Bench runs against patched copies of the model or the bench, each of which must fail in the
 # phase named in the table, after that phase's first note
 BENCH_CASES ?= tests/cases/bench/runs.tsv
+BENCH_CASE_JOBS ?= 3
 bench-cases:
-	scripts/bench_cases/run $(BENCH_CASES)
+	BENCH_CASE_JOBS=$(BENCH_CASE_JOBS) scripts/bench_cases/run $(BENCH_CASES)
