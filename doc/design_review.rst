@@ -437,3 +437,115 @@ rule, and the model follows the text.
        clears and only R := S sets, and the model asserts in every run that
        sat24 never acts.
      - every run
+
+Hold budget review
+------------------
+
+The hold budget of release 1.4 (*Kumquat-BSEL integration notes*, sections
+Reference arrival and Hold budget at the abutment) was reviewed by a reviewer
+who got only *Kumquat-BSEL interface*, the design plan, the integration notes
+and the new port budget, with the chip's clock as the notes state it, and who
+hunted for an interface path that misses hold at FF or SS in either mode.
+Rows HR-1 to HR-13 are its findings. None of them is a path that misses
+hold in the figures of the notes: they are budgets that a top could read
+wrongly and a path that no sign-off run times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - HR-1
+     - high
+     - ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so neither
+       sign-off mode nor the strip times a path from it, and a top that
+       toggles it with the clock running could miss hold unseen.
+     - The notes say so and give the layout flow's own reading, 11.7 ps at
+       FF, and how to use the pin. Sign-off of ``scan_en`` stays open.
+     - ``pending``
+   * - HR-2
+     - medium
+     - The notes gave no hold figure for ``scan_in`` and ``scan_out`` in
+       ``shift``, and the block has no timing model of that mode.
+     - The notes give sign-off's shift figures at FF (+20.6 and +61.0 ps).
+       A shift-mode model stays open.
+     - ``make signoff`` (shift timing); model ``pending``
+   * - HR-3
+     - medium
+     - The notes did not say who owns the skew and variation of the chip's
+       clock above the ``clk`` pins, nor how much of it a port can take.
+     - The notes state the 6 ps kept beyond the uncertainty as the block's
+       guarantee, and the chip's tree above the pins as the chip's to time.
+     - integration notes
+   * - HR-4
+     - medium
+     - E and L were given as one arrival, so a top could balance a launching
+       neighbour to L or a capturing one to E. L - E is also wider than the
+       derates alone give.
+     - The notes state both conditions: launch no earlier than E, capture no
+       later than L. The extra width is stated and was not traced.
+     - integration notes; strip
+   * - HR-5
+     - low
+     - E and L are stated at zero input slew, and a slow chip clock would
+       move them.
+     - The notes say that the model's tables are indexed by the transition
+       at ``clk``.
+     - integration notes
+   * - HR-6
+     - medium
+     - The notes gave a seam's hold as exactly the sum of the two ports'
+       slacks plus 8 ps: 73.8 ps at FF against the harness's 67.5 ps.
+     - The notes call the sum approximate and give the difference, about
+       6 ps, from the port conditions of sign-off.
+     - harness
+   * - HR-7
+     - low
+     - The notes gave the outputs' repair aim as 17 ps, where the ECO aims at
+       20 ps and the hold trim keeps 17 ps.
+     - The margin table gives each step's aim.
+     - integration notes
+   * - HR-8
+     - medium
+     - The notes did not say which derates a top must apply to the model.
+     - The notes say the model's delay arcs carry none and E and L carry
+       theirs, so a top derates its own cells and the model once.
+     - integration notes
+   * - HR-9
+     - low
+     - The notes did not give the budgets of ``rst_n``, ``inst_id`` and
+       ``scan_in``.
+     - The notes give a change no earlier than E and arrival within 497 ps
+       of L in ``func``, 5,000 ps in ``shift``.
+     - ``make signoff``; strip
+   * - HR-10
+     - low
+     - The harness and the strip refer their budgets to different arrivals,
+       and the notes did not say why they agree.
+     - The notes name both references and the model agreement check that
+       holds them within 10 ps at the seams.
+     - model agreement
+   * - HR-11
+     - low
+     - The notes gave ``clk`` at x = 53.0 um where the pin order gives
+       53.004 um, and did not say why the strip reads copy 0's inputs at
+       21.1 ps where sign-off reads 18.2 ps.
+     - The notes give the pin order's figure, and say that the model was
+       written from the router's extraction.
+     - pin order; strip
+   * - HR-12
+     - low
+     - The notes said an output is captured no earlier than E, which is the
+       wrong side for hold.
+     - The notes say the capturing register is clocked no later than L.
+     - integration notes
+   * - HR-13
+     - low
+     - The notes warned only the strip against several corners loaded at
+       once.
+     - The warning covers any top that holds the models.
+     - integration notes

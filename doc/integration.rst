@@ -38,7 +38,8 @@ judged GDS. Check the files you received against the manifest with
 
 Each Liberty model was written with only its own corner loaded, from
 constraints without a driving cell on ``clk``, and includes the clock latency
-of the port registers. Paths through the SRAMs rest on the SRAMs' typical
+of the port registers. Its clock tree paths state the reference arrival of
+*Reference arrival*. Paths through the SRAMs rest on the SRAMs' typical
 views, so the models are estimates there.
 
 Placing four copies
@@ -52,31 +53,151 @@ and with the same shape, so no routing is needed between copies. Feed copy 0's
 inputs from the fronthaul block and take copy 3's outputs to the weight solver.
 
 The chain pins lie between y = 2.1 and 75.1 um and the result pins between
-256 and 286 um, alternating on M4 and M6. ``clk`` is on M5 at x = 53.0 um of
+256 and 286 um, alternating on M4 and M6. ``clk`` is on M5 at x = 53.004 um of
 the south edge, beside ``rst_n``, ``inst_id``, ``scan_en``, ``scan_in`` and
 ``scan_out``.
 
 Clock and timing
 ----------------
 
-Route ``clk`` to the four copies with equal arrival. The four-copy harness
-times the interface paths with the chip's clock taken as ideal at the four
-``clk`` pins, so any skew between copies comes out of the 316 ps that each
-side of an abutted interface budgets. Inside a copy the clock reaches its
-registers 152 to 172 ps (FF) and 244 to 269 ps (SS) after the ``clk`` pin. The
-SRAMs are clocked 7 to 27 ps (FF) ahead of the registers that drive them, so
-the earliest arrival in a copy, which the Liberty model gives as the least
-latency of ``clk``, is an SRAM's, about 20 ps (FF) before the earliest
-register's.
+Route ``clk`` to the four copies with equal arrival, and balance the clock of
+the blocks that trade data with copy 0 and copy 3 to the arrival that the
+timing model states (see below). The four-copy harness and the strip take the
+chip's clock as ideal at the four ``clk`` pins, so any skew between copies, or
+between a copy and its neighbour's registers, comes out of the hold and setup
+budgets below, one for one. The chip's clock tree above the ``clk`` pins,
+with its own variation, is the chip's to time: what the block guarantees is
+the hold slack of the table at the end of this section, at least 6 ps beyond
+the 8 ps uncertainty at every port, and the chip spends it. The clock reaches
+the last register of a copy 174 ps (FF) and 276 ps (SS) after the ``clk``
+pin. The SRAMs are clocked 17 to 41 ps ahead of the registers that drive
+them, because their inputs need 50 ps of hold. That lead stays inside the
+copy, since no port path starts or ends at an SRAM.
 
-Port paths keep at least 6 ps of hold slack at FF beyond the 8 ps
-uncertainty, because abutted copies time hold a few ps worse than a copy
-alone. The inputs' hold is repaired from that least latency rather than from
-the mean register arrival, so an input still meets hold at FF when the chip
-launches it at the model's least latency.
+Time the strip, and any top that holds the block's timing models, with one
+corner loaded a session. With several corners loaded the fast view takes the
+slow clock-to-output and hides hold misses.
 
-Time the strip with one corner loaded a session. With several corners loaded
-the fast view takes the slow clock-to-output and hides hold misses.
+Reference arrival
+~~~~~~~~~~~~~~~~~
+
+Every port budget of the block counts from one register inside the copy, the
+one whose clock arrival is nearest the mean of all register arrivals at the
+corner being timed. Its early and late arrival, E and L, are its arrival with
+the 0.95 and the 1.05 derates on the clock path from the ``clk`` pin, each
+with its own propagated transitions. The timing model of each corner states
+them as the minimum and maximum clock tree path of ``clk``, at zero input
+slew; the model's arcs are tables indexed by the transition at ``clk``, so a
+slower chip clock moves them as the tables say. On the release layout they
+are:
+
+====== ======== ======== ===================================================
+Corner E (ps)   L (ps)   Register
+====== ======== ======== ===================================================
+SS     226.05   261.71   ``u_chain.chain_west[514]``
+TT     173.09   202.73   ``u_correlation.product_lane[5].u_lane.low_product[3][5]``
+FF     144.99   167.91   ``u_correlation.accumulator[9][20]``
+====== ======== ======== ===================================================
+
+L - E is 35.7 ps at SS and 22.9 ps at FF, about 15 % of the arrival and so
+wider than the 10 % that the derates alone give. The rest was not traced; the
+strip and the harness count E and L as stated, so it is inside their
+figures.
+
+The values carry the derates already, so don't derate them again. Balance the
+neighbours' clock to this arrival, not to the ``clk`` pin. The budgets hold
+when a neighbour that launches into a copy's inputs sees its clock edge no
+earlier than E, and a neighbour that captures a copy's outputs sees it no
+later than L, each with the chip's own derates on its own cells and clock
+tree. The model's delay arcs carry no derate, so a top that applies its
+derates to the model counts them once.
+
+``rst_n``, ``inst_id`` and ``scan_in`` change no earlier than E and arrive
+within 497 ps of L at the latest in ``func``, and within 5,000 ps in
+``shift``.
+
+Hold budget at the abutment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input may change as early as E. An output's capturing register is clocked
+no later than L, and the block's sign-off checks an output against E while the
+strip checks it against L. The hold budget of a port is 0 ps in both
+directions. The uncertainty, the derates and the clock arrivals are counted
+as follows.
+
+=========================== ===================================================
+Term                        Where it is counted
+=========================== ===================================================
+8 ps hold uncertainty       once in each check: at each input and each output
+                            in the block's sign-off, and once on each path of
+                            the harness and the strip
+0.95 and 1.05 derates       on every cell and wire of a copy in sign-off and
+                            in the harness; in the model, in its check arcs
+                            and in E and L, not in its delay arcs, so a top
+                            that derates cells counts them once
+launch of an input          at E, in sign-off and at copy 0 of the strip
+capture of an output        at E in sign-off, and at L at copy 3 of the strip,
+                            where the capturing register shares no clock path
+                            with the launching one, so the strip reads an
+                            output L - E (22.9 ps at FF) worse than sign-off
+shared clock path           credited only inside one copy, never across a seam
+                            or a port
+=========================== ===================================================
+
+The harness refers its port budgets to the mean clock arrival at the block's
+registers, which it can see, and the strip to E and L, which is all that a
+model has. The model agreement check times the harness's seams again with
+the models in place of the copies and fails where a seam differs from flat
+timing by more than 10 ps.
+
+A path from ``chain_out`` of copy N to ``chain_in`` of copy N + 1 is timed
+flat by the harness and through the model's arcs by the strip. With equal
+clock arrival at the two ``clk`` pins its hold slack is about the output's
+slack in sign-off plus the input's slack in sign-off plus 8 ps, because the
+seam counts the uncertainty once where the two ports count it twice. The sum
+is not exact: sign-off times each port with the constraints' driving cell and
+load, and the seam with the neighbour's own pin. On the release layout the
+sum gives 73.8 ps at FF and the harness reads 67.5 ps, about 6 ps less, from
+those port conditions. What a copy's outputs guarantee is therefore more
+than what the next copy's inputs assume, in either mode and at every corner,
+by the seam's figure. In ``shift`` the hold checks are those of ``func``,
+because hold does not depend on the period, but ``scan_en`` is held at 1 and
+``scan_in`` and ``scan_out`` are timed at the shift constraints: at FF
+sign-off reads them at +20.6 ps and +61.0 ps. The block has no timing model
+of the shift mode.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so neither
+sign-off mode nor the strip times a path from it. The layout flow's own
+constraints time its hold: 11.7 ps at FF on the release layout, in the
+router's reading. Change ``scan_en`` only while the clock is stopped or the
+chains are idle, or time it at the top from the netlist and SPEF.
+
+The block keeps these margins at FF, in ps of slack beyond the uncertainty:
+
+============================ ====== ===== ====================================
+Path                         Target Kept  How
+============================ ====== ===== ====================================
+input port, sign-off         6      18.2  the ECO repairs the inputs to 14 ps
+                                          in the router's reading and the hold
+                                          trim keeps 14 ps, both starting the
+                                          inputs 6 ps early for the router's
+                                          slower extraction of the input pins'
+                                          nets
+output port, sign-off        6      45.8  the ECO repairs the outputs to 20 ps
+                                          (its 3 ps margin plus 17 ps) in the
+                                          router's reading and the hold trim
+                                          keeps 17 ps
+output port, strip           6      24.5  as for sign-off, less L - E
+input port of copy 0, strip  6      21.1  as for sign-off; the strip reads
+                                          the model, which was written from
+                                          the router's extraction, where
+                                          sign-off reads its own
+abutted seam, harness        6      67.5  both sides plus 8 ps, less the port
+                                          conditions
+============================ ====== ===== ====================================
+
+At SS every port of the strip keeps more than 56 ps. The strip and the
+harness are run on every sign-off (see *Building the strip*).
 
 Power
 -----
@@ -192,9 +313,9 @@ four-copy harness, with one difference. The harness refers its port budgets to
 the mean clock arrival at the block's registers, but a timing model has no
 registers, so those budgets would fall to the ideal clock edge at the strip's
 ports and miss hold by the clock latency inside the copy. The strip's port
-budgets are therefore shifted by the clock latency that the model gives its
-``clk`` pin (its early latency on the early side of a check and its late
-latency on the late side).
+budgets are therefore shifted by the reference arrival that the model gives
+its ``clk`` pin, E on the early side of a check and L on the late side (see
+*Reference arrival*).
 
 A corner has 3,033 paths: 3 x (528 + 65) across the seams, the 593 inputs of
 copy 0, the 593 outputs of copy 3, ``rst_n`` into each copy and the 64 scan

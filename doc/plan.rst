@@ -437,10 +437,10 @@ averaging, part 2    41.9 ps       29.4 ps       22.7 ps
 Insertion and skew with the macros counted stay within the limits. On the
 same layout they are 280.0, 213.5 and 176.7 ps of insertion and 57.0, 39.5
 and 30.2 ps of skew at SS, TT and FF, against 268.6, 206.4 and 172.1 ps and
-53.6, 44.7 and 40.4 ps in release 1.1, before the gates of *Clock gating*. The SRAMs set the earliest clock arrival
-in the block, which the timing model states as its clock pin's least latency,
-so the ECO repairs the inputs' hold from that arrival rather than from the
-mean (see *Timing plan*).
+53.6, 44.7 and 40.4 ps in release 1.1, before the gates of *Clock gating*. The SRAMs' lead stays
+inside the block. No port path starts or ends at an SRAM, and the timing model
+states as its clock latency the arrival of the register that the port budgets
+count from (see *Timing plan*).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -682,6 +682,14 @@ pins, and release 1.1, which clocks the macros ahead of their registers (see
 SLVT cells may be at most 32 % of all cells, and LVT is unrestricted. Flip-flops
 and clock buffers are LVT.
 
+Setup is repaired at the clock tree and at global route with a margin of
+12 ps at SS, which the routed wires and sign-off's extraction both keep, so
+that sign-off reads at least 30 ps on the final layout. The ECO repairs setup
+only where it misses. Its leakage recovery returns SLVT cells to LVT where
+every path through the cell keeps the worst setup slack from before the step
+plus 3 ps, the most that the router was seen to read setup better than
+sign-off at an endpoint, so the recovery never sets the worst path.
+
 Hold is repaired with the kit's LVT delay cells ``HB1xp67`` to ``HB4xp67``
 alone. They give about half as much delay again for their area as a buffer,
 and plain buffers are barred while hold is repaired. The clock tree, global
@@ -689,27 +697,37 @@ route and ECO steps each repair hold before and after setup. Each step aims at
 a margin that covers what hold slack at FF loses from that step until the
 next repair, and the last until sign-off. The losses are measured on the
 endpoints within 15 ps of a miss, and the project's hold drift report renews
-them on every sign-off. Input paths lose more than the rest between the clock
-tree and global route (6 ps on average), because the tree's estimate moves the
-mean arrival that their budgets count from, and 1 to 6 ps more between the ECO
-and sign-off. They have margins of their own, which hold the 6 ps that port
-paths need beyond the uncertainty. Outputs are aimed 6 ps beyond the others.
+them on every sign-off.
 
-============== ==================================== ====== ==============================
-Step           Loss measured, 90th percentile       Margin Margin of the inputs
-============== ==================================== ====== ==============================
-clock tree     2.8 to 3.5 ps to global route        3 ps   19 ps
-global route   0.2 ps to the routed wires, 0.4 ps   1 ps   11 ps
-               from there to sign-off
-ECO            0.4 ps to sign-off, 1.2 ps at worst  1 ps   4 ps, from the earliest clock
-============== ==================================== ====== ==============================
+Port paths count from the register nearest the mean clock arrival at FF, as
+sign-off picks it with that corner alone. The router's extraction reads the
+input pins' nets slower than sign-off's, by up to 5.7 ps of hold at FF on the
+first layout that was compared port by port, so the repairs start the input
+budgets 6 ps earlier. The hold drift report checks on every sign-off that the
+router reads no port more than 1 ps above sign-off. Outputs are aimed 17 ps
+beyond the other endpoints, because the four-copy strip captures them at that
+register's late arrival with no shared clock path, and the router credits up
+to about 10 ps of shared path (see *Kumquat-BSEL integration notes*, section
+Hold budget at the abutment).
 
-The ECO counts the inputs from the earliest clock arrival in the block instead
-of the mean. The timing model gives that arrival as its clock pin's least
-latency, and a chip that balances its tree to it launches the block's inputs
-that much earlier. The earliest arrivals are the SRAMs' (see *Clock tree*).
-The clock tree and global route steps count from the mean, since their
-estimates put the SRAMs further ahead than the routed wires do.
+============== ==================================== ====== ======
+Step           Loss measured                        Margin Inputs
+============== ==================================== ====== ======
+clock tree     3.1 ps to global route, 90th         3 ps   19 ps
+               percentile
+global route   0.2 ps to the routed wires, 90th     1 ps   14 ps
+               percentile
+ECO            2.1 ps to sign-off at the 90th       3 ps   14 ps
+               percentile, 4.4 ps at worst
+hold trim      4.4 ps to sign-off at worst          5 ps   14 ps
+============== ==================================== ====== ======
+
+The clock tree and global route repairs pad ends that meet hold narrowly, and
+their estimates differ from the routed wires, so the ECO starts with more hold
+buffers than the routed layout needs. It first takes them out one at a time,
+the one with the most slack first, and puts each back where a path through it
+would fall below the trim margin at either corner, or where setup would get
+worse. It then repairs only the ends that miss their margin.
 
 In ``shift`` the clock is 10 ns (100 MHz) and every port has half the period
 outside the block. ``scan_en`` is held by case analysis, low in ``func`` and high

@@ -199,3 +199,37 @@ Not checked
 * The margin rests on one layout's endpoint comparison. A layout whose
   router-to-sign-off loss exceeds 3 ps at an endpoint near the margin can end
   below 20 ps at sign-off.
+
+Bounded recovery
+----------------
+
+On release 1.3 the step lowered the router's worst setup at SS from 23.49 to
+23.01 ps, and sign-off's to +24.3 ps, for about 0.02 mW of leakage at TT,
+because it swapped cells until the worst path reached its margin. Release
+1.4 bounds it. The step reads the worst setup slack at SS before it swaps
+anything, and a cell is swapped only where the worst path through it keeps
+that slack plus ``VT_RECOVER_SIGNOFF_LOSS`` (3 ps, the 2.32 ps that the router
+was seen to read better than sign-off at an endpoint, rounded up). A swap is
+taken back if the worst slack of the design then falls below its value before
+the step, or hold at FF below its value before the step. The setup margin of
+23 ps is gone. The paths that the bound keeps from swapping are those within
+3 ps of the worst, so the step can't set sign-off's worst path.
+
+The ECO of the release 1.4 layout printed (release run on ``03df5ab``, the
+same on ``c54fb97``)::
+
+    vt recovery: paths through a swapped cell keep at least 43.42 ps at SS
+    vt recovery: 3198 of 5115 SLVT cells returned to LVT, 1917 SLVT cells left
+    vt recovery: leakage at SS (slow corner, 100 C) 1.4659 mW before, 1.3871 mW after, 0.0788 mW saved
+    vt recovery: leakage at FF (fast corner) 0.9420 mW before, 0.9330 mW after
+    vt recovery: func setup at SS 40.42 ps before, 40.67 ps after (bound 43.42 ps)
+    vt recovery: func hold at FF 5.60 ps before, 5.60 ps after; at SS 24.96 ps before, 24.96 ps after
+
+The bounded step keeps 0.0788 mW of leakage at SS and 0.009 mW at FF, and
+leaves 1,917 SLVT cells (4.9 % of the placed cells). Worst setup rose by
+0.25 ps during the step, which was not traced. Sign-off's worst
+setup at SS in ``func`` is +46.5 ps on this layout (``runs/setup-margin.rst``),
+and its leakage at TT 0.971 mW.
+
+Not checked: the bound rests on the same endpoint comparison as the margin
+before it, and was not measured again on the release 1.4 layout.
