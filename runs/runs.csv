@@ -43,3 +43,4 @@ gating-grt,ECO of the gated RTL with reset_recent (router's reading),23.5,0.0,8.
 gating-signoff,make signoff of the gated RTL with leakage recovery (record check failed),24.3,0.0,7.9,0,0,6310,40647,clock-gating.rst
 release-1.2,whole sign-off with the release bars (SIGNOFF PASS),24.3,0.0,7.9,0,0,6310,40647,release-1.2.rst
 release-1.3,whole sign-off with the release bars (SIGNOFF PASS),24.3,0.0,7.9,0,0,6310,40647,release-1.3.rst
+release-1.4,whole sign-off with the release bars (SIGNOFF PASS),46.5,0.0,2.0,0,0,6214,39213,release-1.4.rst
