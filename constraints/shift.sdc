@@ -13,10 +13,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# Scan enable
-# Hold scan_en high, because this mode only shifts the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # Clock driver, left out where the timing views are written, because they would count it into every arc
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_R [get_ports clk]
@@ -32,9 +28,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Inputs
+# scan_en has the budget of every other input, so that its paths to the scan
+# multiplexers and clock gates are timed, and so are the capture cycles at the
+# shift clock.
 set_input_delay {*}$outside -max 5000 [get_ports {chain_in* result_in* rst_n inst_id* scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {chain_in* result_in* rst_n inst_id* scan_en scan_in*}]
 
 # Outputs
 set_output_delay {*}$outside -max 5000 [get_ports {chain_out* result_out* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {chain_out* result_out* scan_out*}]
+
+# Scan enable to scan_out
+# scan_out is each chain's last flip-flop gated by scan_en, a feed-through that
+# the half-period budgets at both ports leave no time for. Its value is free from
+# the first cycle with scan_en high and must be low again only from the second
+# cycle after scan_en falls, so the feed-through gets two shift cycles.
+set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
+set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
