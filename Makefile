@@ -39,8 +39,8 @@ START_DEF := $(RESULTS)/2_1_floorplan_start.def
         mutant-equivalence \
         views-manifest-case
 .PHONY: grt grt-picture route final eco layout-picture signoff signoff-run signoff-floorplan signoff-placed \
-        signoff-clock signoff-macro-power signoff-scan signoff-harness signoff-hold hold-drift hold-drift-case \
-        macro-power-case views model-agreement
+        signoff-clock signoff-macro-power signoff-scan scan-enable-paths signoff-harness signoff-hold hold-drift hold-drift-case \
+        macro-power-case views model-agreement model-agreement-shift harness-interface-hold-case
 all: place
 
 # Write a stamp that holds the hash of its inputs, touched only when that hash changes
@@ -179,15 +179,27 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.gds
 
+# Parasitics of the routed layout, extracted as sign-off extracts them
+# The router's own extraction reads the clock nets lighter than sign-off's, by
+# up to 4 ps of hold on one capture path at FF, so the ECO judges hold on these.
+ECO_SPEF_DIR := $(RESULTS)/eco_parasitics
+EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+$(ECO_SPEF_DIR)/FF.spef: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(RESULTS)/6_final.def \
+	    EXTRACT_SPEF=$(@D)/SS.spef openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    > $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/6_extract.log 2>&1 || \
+	    { tail -5 $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/6_extract.log; exit 1; }
+	cp $(@D)/SS.spef $@
+
 # Scripted ECO on the routed database, rerun whenever its script changes
-# ECO_SPEF_DIR may name the parasitics folder of a sign-off run on 6_final.def.
-# Without it the ECO extracts its own.
-ECO_SPEF_DIR ?=
-
 $(FLOW_DIR)/eco.sha256: FORCE
-	$(call hash_stamp,flow/eco.tcl flow/hold_repair.tcl flow/hold_trim.tcl flow/vt_recover.tcl)
+	$(call hash_stamp,flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl flow/hold_trim.tcl flow/vt_recover.tcl)
 
-$(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256
+$(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256 $(ECO_SPEF_DIR)/FF.spef
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	@grep -q "Number of violations = 0\." $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco.log || \
 	    { echo "ECO routing left violations"; exit 1; }
@@ -219,8 +231,8 @@ FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
-    signoff-scan signoff-harness signoff-hold hold-drift hold-drift-case model-agreement views-manifest-case \
-    strip strip-cases
+    signoff-scan scan-enable-paths signoff-harness signoff-hold hold-drift hold-drift-case model-agreement harness-interface-hold-case \
+    model-agreement-shift views-manifest-case strip strip-cases
 
 signoff: eco
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
@@ -261,6 +273,19 @@ HOLD_BUFFER_LIMIT := 3000
 signoff-hold:
 	$(MAKE) --no-print-directory hold-census hold-census-cases hold-paths CENSUS_MAX_BUFFERS=$(HOLD_BUFFER_LIMIT)
 
+# Worst setup and hold from scan_en in shift at SS and FF, by the cells it reaches
+SCAN_ENABLE_DIR := $(PROJECT_ROOT)/build/scan_enable
+
+scan-enable-paths:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@for corner in SS FF; do \
+	    PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DB=$(FINAL_DB) \
+	    SCAN_ENABLE_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SCAN_ENABLE_TABLE=$(SCAN_ENABLE_DIR)/paths_$$corner.tsv \
+	        THREADS=4 tools/router.sh scripts/scan_enable/paths.tcl > $(SCAN_ENABLE_DIR)/paths_$$corner.log 2>&1 || \
+	        { tail -5 $(SCAN_ENABLE_DIR)/paths_$$corner.log; exit 1; }; \
+	    grep "^scan enable: $$corner" $(SCAN_ENABLE_DIR)/paths_$$corner.log; \
+	done
+
 # Hold slack that each step of the flow loses on its way to sign-off, at FF
 HOLD_DRIFT_DIR := $(PROJECT_ROOT)/build/hold_drift
 HOLD_DRIFT_STEPS = $(foreach step,cts global_route_start global_route route eco,$(step)=$(REPORTS)/hold_$(step).rpt) \
@@ -293,16 +318,25 @@ signoff-harness:
 	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
 	    --out $(PROJECT_ROOT)/build/harness/final
 
+# Parasitics of the final layout, extracted as sign-off extracts them
+FINAL_SPEF := $(RESULTS)/7_eco_extracted.spef
+
+$(FINAL_SPEF): $(RESULTS)/7_eco.gds flow/extract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ \
+	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    > $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_extract.log 2>&1 || \
+	    { tail -5 $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_extract.log; exit 1; }
+
 # Hand-off views from the final layout, each corner in a run of its own on four threads
 VIEWS_DIR := $(PROJECT_ROOT)/build/views
-VIEW_ENV = VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
+VIEW_ENV = VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(FINAL_SPEF) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
     PROJECT_ROOT=$(PROJECT_ROOT) THREADS=4 VIEW_ABSTRACT_HOOK=$(VIEW_ABSTRACT_HOOK) VIEW_DATABASE_DEF=$(VIEWS_DATABASE_DEF)
 VIEWS_LOG_DIR := $(PROJECT_ROOT)/build/views_check
 VIEWS_DATABASE_DEF := $(VIEWS_LOG_DIR)/database.def
 VIEWS_REPORT := $(SIGNOFF_OUT)/report.json
 VIEWS_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo +changes)
 
-views: $(RESULTS)/7_eco.gds
+views: $(RESULTS)/7_eco.gds $(FINAL_SPEF)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
 	@for corner in SS TT FF; do \
@@ -312,7 +346,14 @@ views: $(RESULTS)/7_eco.gds
 	    python3 scripts/views_latency.py --lib $(VIEWS_DIR)/$(DESIGN_NAME)_$$corner.lib --corner $$corner \
 	        --reference $(VIEWS_LOG_DIR)/reference_$$corner.tsv || exit 1; \
 	done
-	VIEW_MODE=shift VIEW_CORNER=SS $(VIEW_ENV) tools/router.sh flow/views.tcl > $(VIEWS_LOG_DIR)/views_shift.log 2>&1
+	@for corner in SS TT FF; do \
+	    VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_REFERENCE=$(VIEWS_LOG_DIR)/reference_shift_$$corner.tsv $(VIEW_ENV) \
+	        tools/router.sh flow/views.tcl > $(VIEWS_LOG_DIR)/views_shift_$$corner.log 2>&1 || \
+	        { tail -5 $(VIEWS_LOG_DIR)/views_shift_$$corner.log; exit 1; }; \
+	    grep "^views:" $(VIEWS_LOG_DIR)/views_shift_$$corner.log; \
+	    python3 scripts/views_latency.py --lib $(VIEWS_DIR)/$(DESIGN_NAME)_shift_$$corner.lib --corner $$corner \
+	        --reference $(VIEWS_LOG_DIR)/reference_shift_$$corner.tsv || exit 1; \
+	done
 	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/scan_chains.def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
@@ -338,6 +379,37 @@ model-agreement: views
 	scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
 	    --corners "SS TT FF" --models "$(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)" \
 	    --out $(PROJECT_ROOT)/build/harness/models
+
+# Agreement of the shift views with the four-copy harness timed flat in shift, on every scan path
+# The case moves one scan_out arc of the SS view 15 ps late, which must fail.
+MODELS_SHIFT_DIR := $(PROJECT_ROOT)/build/harness/models_shift
+MODELS_SHIFT_ARGS = --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+    --view $(FINAL_DEF) --scan-def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
+
+model-agreement-shift: views
+	scripts/harness/run $(MODELS_SHIFT_ARGS) --corners "SS TT FF" \
+	    --models "$(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)" --out $(MODELS_SHIFT_DIR)
+	@if scripts/harness/run $(MODELS_SHIFT_ARGS) --corners SS --models SS=$(VIEWS_DIR)/$(DESIGN_NAME)_shift_SS.lib \
+	    --edit-model tests/cases/harness/late_scan_out_arc.tsv --out $(MODELS_SHIFT_DIR)/case_late_scan_out_arc \
+	    > $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log 2>&1; then \
+	    echo "model comparison passed a late scan_out arc, which it must not"; exit 1; fi
+	@grep -q "^model comparison: FAIL at SS" $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log || \
+	    { echo "model comparison did not run on the late scan_out arc"; tail -5 $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log; exit 1; }
+	@grep -E "^arc shift|^model comparison: .*scan_out copy|^model comparison: FAIL" $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log | sed 's/^/  /'
+	@echo "model comparison failed the late scan_out arc, as it must"
+
+# Seam hold check on a copy of the FF table with one seam at 5.0 ps, which must fail
+HARNESS_CASE_DIR := $(PROJECT_ROOT)/build/harness/runs
+
+harness-interface-hold-case:
+	@mkdir -p $(HARNESS_CASE_DIR)
+	@if python3 scripts/harness/interface_hold.py --summary tests/cases/harness/seam_hold_under_bar_FF.tsv \
+	    > $(HARNESS_CASE_DIR)/case_interface_hold.log 2>&1; then \
+	    echo "harness interface hold passed a seam at 5.0 ps of hold, which it must not"; exit 1; fi
+	@grep -q "^harness interface hold: FAIL, FF .* 5.00 ps .*under the 6.0 ps bar" $(HARNESS_CASE_DIR)/case_interface_hold.log || \
+	    { echo "harness interface hold did not fail on the bar"; cat $(HARNESS_CASE_DIR)/case_interface_hold.log; exit 1; }
+	@grep "FAIL" $(HARNESS_CASE_DIR)/case_interface_hold.log | sed 's/^/  /'
+	@echo "harness interface hold failed a seam at 5.0 ps of hold, as it must"
 
 placed-def: $(RESULTS)/3_place.odb
 	@test -s $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }

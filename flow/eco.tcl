@@ -24,10 +24,15 @@ proc eco_net_pins { block } {
   return $pins
 }
 
-# Read the parasitics of each corner, from sign-off where a run gave them
+# Read the parasitics of each corner, extracted as sign-off extracts them where given
 define_process_corner -ext_model_index 0 X
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if { $spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef] } {
+if { $spef_dir ne "" } {
+  foreach corner {SS FF} {
+    if { ![file exists $spef_dir/$corner.spef] } {
+      error "eco: no $corner parasitics in $spef_dir"
+    }
+  }
   puts "eco: parasitics from $spef_dir"
   read_spef -corner slow $spef_dir/SS.spef
   read_spef -corner fast $spef_dir/FF.spef

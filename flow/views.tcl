@@ -28,20 +28,21 @@ set ::env(SDC_TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-if { $mode ne "func" || $corner eq "SS" } {
+if { $corner eq "SS" } {
   write_sdc -no_timestamp $out/${name}_$mode.sdc
-}
-if { $mode ne "func" } {
   puts "views: $mode constraints written"
-  exit
 }
 
-# Extract the routed wires, and time with them through their SPEF
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$name.spef
-read_spef $out/$name.spef
+# Time with the parasitics that sign-off extracts from the final layout
+# The router's own extraction reads the clock nets lighter, which would move the
+# models' clock latency away from sign-off's.
+if { ![file exists $::env(VIEW_SPEF)] } {
+  error "views: no parasitics $::env(VIEW_SPEF)"
+}
+if { $mode eq "func" && $corner eq "SS" } {
+  file copy -force $::env(VIEW_SPEF) $out/$name.spef
+}
+read_spef $::env(VIEW_SPEF)
 
 # Record the early and late clock arrival of the register that the port budgets count from
 set outside [at_mean_arrival clk]
@@ -59,10 +60,12 @@ puts [format "views: port budgets count from %s, clocked %.2f to %.2f ps at %s" 
 # Delay arcs come out without the derates and check arcs with them. A top that
 # derates cell delays, as the harness does, counts the 5 % once.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+set library [expr {$mode eq "func" ? "${name}_$corner" : "${name}_${mode}_$corner"}]
+write_timing_model -library_name $library $out/$library.lib
+puts "views: $mode model $library written"
 
 # Write the corner-free views once, from the slow corner
-if { $corner eq "SS" } {
+if { $mode eq "func" && $corner eq "SS" } {
   set physical {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]

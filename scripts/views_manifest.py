@@ -5,7 +5,11 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import sys
+
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
 
 
 def sha256(path):
@@ -19,6 +23,23 @@ def sha256(path):
 def design_lines(path):
     with open(path, encoding="utf-8", errors="replace") as handle:
         return [line for line in handle if not line.startswith("#")]
+
+
+def library_name(path):
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        for line in handle:
+            found = re.match(r"\s*library\s*\(\s*(\S+?)\s*\)", line)
+            if found:
+                return found.group(1)
+    return None
+
+
+def view_mode(name, library):
+    """The mode that a Liberty model or a constraints file serves, or - for any other view"""
+    if name.endswith(".lib"):
+        return "shift" if library and "_shift_" in library else "func"
+    found = re.search(r"_(%s)\.sdc$" % "|".join(MODES), name)
+    return found.group(1) if found else "-"
 
 
 def main():
@@ -69,23 +90,36 @@ def main():
     same_design = design_lines(args.database_def) == design_lines(args.def_file)
     check(same_design, "DEF written from the views' database equals the judged DEF, comment lines aside")
 
-    # List every view with its size and hash
+    # List every view with its mode, size and hash
     names = sorted(name for name in os.listdir(args.views)
                    if os.path.isfile(os.path.join(args.views, name)) and not name.endswith(".log")
                    and os.path.abspath(os.path.join(args.views, name)) != os.path.abspath(args.out))
-    rows = [(name, os.path.getsize(os.path.join(args.views, name)), sha256(os.path.join(args.views, name)))
-            for name in names]
+    rows = []
+    corners = {mode: set() for mode in MODES}
+    for name in names:
+        path = os.path.join(args.views, name)
+        library = None
+        if name.endswith(".lib"):
+            library = library_name(path)
+            check(library == name[:-len(".lib")], f"{name} holds the library {library}")
+            corners[view_mode(name, library)].add((library or "").rsplit("_", 1)[-1])
+        rows.append((name, view_mode(name, library), os.path.getsize(path), sha256(path)))
+
+    # Check each mode's timing models
+    for mode in MODES:
+        found = ", ".join(sorted(corners[mode])) or "none"
+        check(corners[mode] == set(CORNERS), f"{mode} timing models at {', '.join(CORNERS)}, found {found}")
     gds_views = [row for row in rows if row[0].endswith(".gds")]
-    check(len(gds_views) == 1 and gds_views[0][2] == judged["GDS"], "GDS view is the GDS sign-off judged")
+    check(len(gds_views) == 1 and gds_views[0][3] == judged["GDS"], "GDS view is the GDS sign-off judged")
     check(len(rows) > 0, f"{len(rows)} view files listed")
 
     with open(args.out, "w") as table:
         table.write(f"# Hand-off views of {report.get('top')}, built from commit {args.commit}\n")
         table.write(f"# Database {os.path.basename(args.database)} {sha256(args.database)}\n")
         table.write(f"# Sign-off verdict {report.get('verdict')} on DEF {judged['DEF']} and GDS {judged['GDS']}\n")
-        table.write("file\tbytes\tsha256\n")
-        for name, size, digest in rows:
-            table.write(f"{name}\t{size}\t{digest}\n")
+        table.write("file\tmode\tbytes\tsha256\n")
+        for name, mode, size, digest in rows:
+            table.write(f"{name}\t{mode}\t{size}\t{digest}\n")
     print(f"views: manifest of {len(rows)} files in {args.out}")
 
     if failures:

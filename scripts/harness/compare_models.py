@@ -6,10 +6,14 @@ import csv
 import sys
 
 
+# Columns that are no part of a bit's name
+FIGURES = ("corner", "setup_ps", "hold_ps", "startpoint", "endpoint")
+
+
 def read_bits(path):
     with open(path) as stream:
         rows = list(csv.DictReader(stream, delimiter="\t"))
-    return {(row["bus"], row["from_copy"], row["to_copy"], row["bit"]): row for row in rows}
+    return {tuple(value for column, value in row.items() if column not in FIGURES): row for row in rows}
 
 
 def main():
@@ -35,14 +39,14 @@ def main():
     for key in sorted(set(flat) & set(model)):
         for check in ("setup_ps", "hold_ps"):
             difference = float(model[key][check]) - float(flat[key][check])
-            group = (key[0], key[1], key[2], check)
+            group = key[:-1] + (check,)
             if group not in worst or abs(difference) > abs(worst[group][0]):
-                worst[group] = (difference, key[3])
+                worst[group] = (difference, key[-1])
             if abs(difference) > options.limit:
                 faults += 1
     corner = next(iter(flat.values()))["corner"]
-    for (bus, first, second, check), (difference, bit) in sorted(worst.items()):
-        print(f"model comparison: {corner} {bus:6s} copy {first} to {second} {check[:-3]:5s} "
+    for (bus, *copies, check), (difference, bit) in sorted(worst.items()):
+        print(f"model comparison: {corner} {bus:6s} copy {' to '.join(copies)} {check[:-3]:5s} "
               f"largest difference {difference:+.2f} ps (bit {bit})")
     if faults:
         print(f"model comparison: FAIL at {corner}, {faults} bits beyond {options.limit} ps or unpaired")
