@@ -36,6 +36,9 @@ if { $spef_dir ne "" } {
   puts "eco: parasitics from $spef_dir"
   read_spef -corner slow $spef_dir/SS.spef
   read_spef -corner fast $spef_dir/FF.spef
+
+  # Start the inputs at their sign-off budget, since these are sign-off's parasitics
+  set ::env(HOLD_INPUT_EXTRACTION_LOSS) 0
 } else {
   puts "eco: parasitics extracted from the routed wires"
   extract_parasitics -ext_model_file $::env(RCX_RULES)
