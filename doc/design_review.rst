@@ -464,16 +464,17 @@ wrongly and a path that no sign-off run times.
      - ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so neither
        sign-off mode nor the strip times a path from it, and a top that
        toggles it with the clock running could miss hold unseen.
-     - The notes say so and give the layout flow's own reading, 11.7 ps at
-       FF, and how to use the pin. Sign-off of ``scan_en`` stays open.
-     - ``pending``
+     - Closed in release 1.5: ``shift`` times ``scan_en`` as an input at
+       half the shift period, in sign-off, the harness and the strip. The
+       notes give its budget and the protocol.
+     - ``make signoff`` (shift timing, ``scan-enable-paths``); strip
    * - HR-2
      - medium
      - The notes gave no hold figure for ``scan_in`` and ``scan_out`` in
        ``shift``, and the block has no timing model of that mode.
-     - The notes give sign-off's shift figures at FF (+20.6 and +61.0 ps).
-       A shift-mode model stays open.
-     - ``make signoff`` (shift timing); model ``pending``
+     - Closed in release 1.5: ``shift`` models at SS, TT and FF, held to the
+       flat harness within 10 ps on every scan path.
+     - ``model-agreement-shift``; strip in ``shift``
    * - HR-3
      - medium
      - The notes did not say who owns the skew and variation of the chip's
@@ -487,8 +488,10 @@ wrongly and a path that no sign-off run times.
        neighbour to L or a capturing one to E. L - E is also wider than the
        derates alone give.
      - The notes state both conditions: launch no earlier than E, capture no
-       later than L. The extra width is stated and was not traced.
-     - integration notes; strip
+       later than L. Traced in release 1.5: the cells' pin capacitance
+       ranges load the clock nets lighter for E than for L, 7.3 ps at FF
+       without derates, as sign-off times them.
+     - integration notes; ``runs/hold-extraction.rst``
    * - HR-5
      - low
      - E and L are stated at zero input slew, and a slow chip clock would
@@ -534,8 +537,8 @@ wrongly and a path that no sign-off run times.
      - The notes gave ``clk`` at x = 53.0 um where the pin order gives
        53.004 um, and did not say why the strip reads copy 0's inputs at
        21.1 ps where sign-off reads 18.2 ps.
-     - The notes give the pin order's figure, and say that the model was
-       written from the router's extraction.
+     - The notes give the pin order's figure. Since release 1.5 the models
+       are written from sign-off's extraction.
      - pin order; strip
    * - HR-12
      - low
@@ -549,3 +552,62 @@ wrongly and a path that no sign-off run times.
        once.
      - The warning covers any top that holds the models.
      - integration notes
+
+Test mode review
+----------------
+
+The test mode of release 1.5 was reviewed by a reviewer who got only
+*Kumquat-BSEL interface*, the design plan, the integration notes' Views,
+Clock and timing and Scan sections (which describe the shift models) and the
+shift constraints, and who hunted for a scan or test-mode path that misses
+setup or hold at SS or FF with the chip's clock as the notes state it, or a
+mode change that no check times. Rows SC-1 to SC-4 are its findings. It
+found the multicycle's two-cycle pairing, the single-cycle checks of
+``scan_en`` to the scan multiplexers and clock gates, capture at the shift
+clock, ``rst_n`` in ``shift`` and the derates sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-1
+     - medium
+     - With ``clk`` running, ``scan_en`` may arrive 5,000 ps after L and
+       ``scan_out`` must be valid 5,000 ps before the next edge, so the
+       feed-through has -27 ps before any gate delay. Under the two-cycle
+       exception the captured value of each chain's last flip-flop, present
+       only in the first shift cycle, is never timed: 16 flip-flops a copy.
+     - The specification's shift budget of half the period on every port
+       leaves no shorter window for ``scan_en``. The interface and the notes
+       state the loss and how a top can time the path through the model's
+       arc or hold ``clk`` for one period. Stays open.
+     - interface; integration notes; open in the README
+   * - SC-2
+     - low
+     - The shift model carries ``scan_en`` to ``scan_out`` as a plain arc
+       while the exception stays in the block's constraints, so a top could
+       read a false miss or drop the hold check.
+     - The notes give the two commands that a top keeping the block's
+       budgets applies to the arc.
+     - integration notes
+   * - SC-3
+     - medium
+     - Sign-off checks ``scan_out`` against E, where the chip captures at L,
+       so the hold kept at ``scan_out`` is L - E less than sign-off reads,
+       and the margins table had no row for it.
+     - The strip checks ``scan_out`` against L in ``shift``, from the last
+       flip-flop and through ``scan_en``. The margins table gives both
+       figures.
+     - strip in ``shift``
+   * - SC-4
+     - low
+     - The plan still said ``scan_en`` is held high in ``shift``, and the
+       notes said every hold check of ``shift`` is that of ``func``, which is
+       not so for the paths that ``scan_en`` launches.
+     - Both corrected.
+     - design plan; integration notes

@@ -18,6 +18,8 @@ File                              Contents
 ``kumquat_bsel_SS.lib``           timing model at SS (0.63 V, 100 C)
 ``kumquat_bsel_TT.lib``           timing model at TT
 ``kumquat_bsel_FF.lib``           timing model at FF (0.77 V)
+``kumquat_bsel_shift_SS.lib``     timing model of the scan shift mode at SS, and
+                                  likewise at TT and FF
 ``kumquat_bsel.v``                netlist, without fill and tap cells
 ``kumquat_bsel.spef``             extracted parasitics of the final layout
 ``kumquat_bsel_func.sdc``         constraints of the functional mode
@@ -38,7 +40,10 @@ judged GDS. Check the files you received against the manifest with
 
 Each Liberty model was written with only its own corner loaded, from
 constraints without a driving cell on ``clk``, and includes the clock latency
-of the port registers. Its clock tree paths state the reference arrival of
+of the port registers. The models and ``kumquat_bsel.spef`` use the
+parasitics that sign-off extracts from the final layout. The ``func`` models
+time the functional mode and the ``shift`` models the test network (see
+*Scan*). Its clock tree paths state the reference arrival of
 *Reference arrival*. Paths through the SRAMs rest on the SRAMs' typical
 views, so the models are estimates there.
 
@@ -100,9 +105,12 @@ FF     144.99   167.91   ``u_correlation.accumulator[9][20]``
 ====== ======== ======== ===================================================
 
 L - E is 35.7 ps at SS and 22.9 ps at FF, about 15 % of the arrival and so
-wider than the 10 % that the derates alone give. The rest was not traced; the
-strip and the harness count E and L as stated, so it is inside their
-figures.
+wider than the 10 % that the derates alone give. The cells' Liberty gives
+every input pin a capacitance range, about 17 % wide on the clock buffers,
+and the early arrival loads each clock net with its low end and the late one
+with its high end. Without derates that alone spreads the register at FF by
+7.3 ps. Sign-off, the harness and the strip all time the clock this way, so
+it is inside their figures.
 
 The values carry the derates already, so don't derate them again. Balance the
 neighbours' clock to this arrival, not to the ``clk`` pin. The budgets hold
@@ -160,17 +168,12 @@ load, and the seam with the neighbour's own pin. On the release layout the
 sum gives 73.8 ps at FF and the harness reads 67.5 ps, about 6 ps less, from
 those port conditions. What a copy's outputs guarantee is therefore more
 than what the next copy's inputs assume, in either mode and at every corner,
-by the seam's figure. In ``shift`` the hold checks are those of ``func``,
-because hold does not depend on the period, but ``scan_en`` is held at 1 and
-``scan_in`` and ``scan_out`` are timed at the shift constraints: at FF
-sign-off reads them at +20.6 ps and +61.0 ps. The block has no timing model
-of the shift mode.
-
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so neither
-sign-off mode nor the strip times a path from it. The layout flow's own
-constraints time its hold: 11.7 ps at FF on the release layout, in the
-router's reading. Change ``scan_en`` only while the clock is stopped or the
-chains are idle, or time it at the top from the netlist and SPEF.
+by the seam's figure. In ``shift`` the hold checks of paths that registers launch are those of
+``func``, because hold does not depend on the period. The paths that
+``scan_en`` launches (to the scan multiplexers, the clock gates' test enables
+and ``scan_out``), ``scan_in`` and ``scan_out`` are constant in ``func`` and
+are timed at the shift budgets of *Scan* alone. The ``shift`` models give
+their arcs.
 
 The block keeps these margins at FF, in ps of slack beyond the uncertainty:
 
@@ -188,10 +191,7 @@ output port, sign-off        6      45.8  the ECO repairs the outputs to 20 ps
                                           router's reading and the hold trim
                                           keeps 17 ps
 output port, strip           6      24.5  as for sign-off, less L - E
-input port of copy 0, strip  6      21.1  as for sign-off; the strip reads
-                                          the model, which was written from
-                                          the router's extraction, where
-                                          sign-off reads its own
+input port of copy 0, strip  6      21.1  as for sign-off
 abutted seam, harness        6      67.5  both sides plus 8 ps, less the port
                                           conditions
 ============================ ====== ===== ====================================
@@ -222,7 +222,56 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, of 466 or 467
 flip-flops each, shifted at 100 MHz with ``scan_en`` high. Each scan
 flip-flop has an inverting output, so a chain of odd length inverts. The scan
 definition (``kumquat_bsel_scan_chains.def``) gives each chain's order.
-``scan_out`` stays low while ``scan_en`` is low.
+``scan_out[i]`` is the last flip-flop of chain i gated by ``scan_en``, so it
+stays low while ``scan_en`` is low.
+
+``scan_en`` drives the scan multiplexer of every flip-flop (7,469 loads) and
+the test enable of the 17 clock gates. In ``shift`` it is timed as an input
+with the budget of every other input, so the block supports a protocol that
+captures at the shift clock, with ``clk`` running at 100 MHz through every
+change of ``scan_en``:
+
+=========================== ================================================
+Signal                      Budget in ``shift``, from the reference arrival
+=========================== ================================================
+``scan_en``, ``scan_in``,   changes no earlier than E and arrives no later
+``rst_n``                   than 5,000 ps after L, in every cycle
+``scan_out``                valid from 5,000 ps before the next edge, as
+                            seen by a register clocked no later than L
+=========================== ================================================
+
+A shift cycle, a capture cycle with ``scan_en`` low, and the change between
+them are all timed at the 10 ns period. The capture cycle's functional paths
+are therefore timed at the shift clock too. At-speed capture at 904.2 ps is
+not a mode of the block.
+
+The path from ``scan_en`` through the gate to ``scan_out`` has no time under
+these budgets, since both ends take half the period. It is timed with two
+shift cycles, because *Kumquat-BSEL interface* (section Scan) leaves
+``scan_out`` free from the first cycle with ``scan_en`` high and needs it low
+only from the second cycle after ``scan_en`` falls. Note that the captured
+value of each chain's last flip-flop reaches ``scan_out`` only in the first
+shift cycle, through this path. To observe those 16 flip-flops, time
+``scan_en`` to ``scan_out`` at the top through the shift model's arc, with
+your own budgets at both ends, or hold ``clk`` for one period after
+``scan_en`` rises. Otherwise your test program must treat them as
+unobserved in capture. A top that keeps the block's budgets must give the
+model's arc the same exception as the block::
+
+    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
+    set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
+
+The block's sign-off checks ``scan_out`` against E, as every output, and the
+strip checks it against L in ``shift``, both from its last flip-flop and from
+``scan_en`` (see the margins table in *Hold budget at the abutment*).
+
+Reset in ``shift`` is timed like any other input, and the reset that ends a
+shift follows *Kumquat-BSEL interface* (section Scan).
+
+Use the ``shift`` models (``kumquat_bsel_shift_SS.lib`` and so on) to time
+the test network and the ``func`` models for everything else. The ``func``
+models hold ``scan_en`` at 0, so they have no arc to ``scan_en`` or
+``scan_out``.
 
 Reset
 -----

@@ -343,6 +343,12 @@ stitched during layout. The scan flip-flops have an inverting output, so a
 chain may invert, and the scan definition written with the netlist gives each
 chain's order and inversion.
 
+``scan_out[i]`` is the last flip-flop of chain i gated by ``scan_en``. In the
+first cycle with ``scan_en`` high it carries the value that this flip-flop
+captured, but the block's shift constraints give the path from ``scan_en``
+two cycles, so that value is timed only where the top times the path itself
+(*Kumquat-BSEL integration notes*, section Scan).
+
 Shift leaves every flip-flop with whatever was shifted in, and the macros may
 be written with any data while it runs, so the copy must be reset on the way
 back to functional mode. Let *s* be the first cycle with ``scan_en`` low after a

@@ -730,8 +730,13 @@ would fall below the trim margin at either corner, or where setup would get
 worse. It then repairs only the ends that miss their margin.
 
 In ``shift`` the clock is 10 ns (100 MHz) and every port has half the period
-outside the block. ``scan_en`` is held by case analysis, low in ``func`` and high
-in ``shift``.
+outside the block. ``scan_en`` is held low by case analysis in ``func``. In
+``shift`` it is timed as an input with that budget, so its paths to the scan
+multiplexers and clock gates and the capture cycles are timed at the shift
+clock. ``scan_out`` is each chain's last flip-flop gated by ``scan_en``, a
+feed-through that half the period at both ends leaves no time for, so it is
+timed over two shift cycles (see *Kumquat-BSEL integration notes*, section
+Scan).
 
 
 Scan
