@@ -38,6 +38,7 @@ if { $spef_dir ne "" } {
   read_spef -corner fast $spef_dir/FF.spef
 
   # Start the inputs at their sign-off budget, since these are sign-off's parasitics
+  set router_input_loss $::env(HOLD_INPUT_EXTRACTION_LOSS)
   set ::env(HOLD_INPUT_EXTRACTION_LOSS) 0
 } else {
   puts "eco: parasitics extracted from the routed wires"
@@ -101,6 +102,11 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# Start the inputs early again, since the recovery and the report extract with the router
+if { [info exists router_input_loss] } {
+  set ::env(HOLD_INPUT_EXTRACTION_LOSS) $router_input_loss
+  apply_port_budgets $::env(REPAIR_SDC_FILE)
+}
 source $::env(PROJECT_ROOT)/flow/vt_recover.tcl
 
 # Write the database, the DEF and the netlist
