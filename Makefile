@@ -519,7 +519,8 @@ macro-power-case:
 	else grep "FAIL" build/macro_power_case.log; echo "macro power check failed a macro under its figure, as it must"; fi
 
 # Own checks on deliberate faults
-check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case macro-power-case
+check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case macro-power-case \
+    harness-interface-hold-case
 
 # Scan shift and harness on the placed design
 ci-layout-checks: ci-flow
