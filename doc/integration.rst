@@ -339,40 +339,53 @@ gds pins, labels every pin shape of the abstract is drawn on its layer's pin
 gds edges        the only drawn metal at the block's west and east edges is the
                  metal of the chain and result pins
 gds              the strip GDS holds the block four times, R0, at its offsets
-timing           every interface path is constrained at SS, TT and FF, starts
-                 in the expected copy and has no negative slack
+timing           every interface path is constrained at SS, TT and FF in both
+                 modes, starts in the expected copy and has no negative
+                 slack, and every seam, chain and result port path keeps
+                 6 ps of hold slack at FF in ``func``
 ================ ==============================================================
 
 Layer numbers are taken from the PDK's KLayout technology when the check runs.
 Note that the block's GDS holds its pins on datatype 251, as that layer map
 says, and nothing on datatype 16.
 
-``make strip-cases`` runs the checks on four deliberate faults, and fails if
+``make strip-cases`` runs the checks on five deliberate faults, and fails if
 any of them passes: ``chain_out[0]`` moved one M4 track, a VDD strap drawn to
-the east edge, copy 1 placed one site east, and a block outline one site
-wider. The faults are made from the views when the target runs.
+the east edge, copy 1 placed one site east, a block outline one site
+wider, and the chain inputs' minimum delay moved 17 ps earlier, which leaves
+their hold at FF positive but under the 6 ps bar. The faults are made from the views when the target runs.
 
 Strip timing
 ~~~~~~~~~~~~
 
-Each corner is timed in a router session of its own, with the block's Liberty
-view and the cell libraries of that corner only, because with several corners
-loaded the fast view takes slow delays. The constraints are those of the
-four-copy harness, with one difference. The harness refers its port budgets to
-the mean clock arrival at the block's registers, but a timing model has no
-registers, so those budgets would fall to the ideal clock edge at the strip's
-ports and miss hold by the clock latency inside the copy. The strip's port
-budgets are therefore shifted by the reference arrival that the model gives
-its ``clk`` pin, E on the early side of a check and L on the late side (see
-*Reference arrival*).
+Each mode and corner is timed in a router session of its own, with the
+block's Liberty view of that mode and the cell libraries of that corner only,
+because with several corners loaded the fast view takes slow delays. The
+constraints are those of the four-copy harness, with one difference. The
+harness refers its port budgets to the mean clock arrival at the block's
+registers, but a timing model has no registers, so those budgets would fall
+to the ideal clock edge at the strip's ports and miss hold by the clock
+latency inside the copy. The strip's port budgets are therefore shifted by
+the reference arrival that the model gives its ``clk`` pin, E on the early
+side of a check and L on the late side (see *Reference arrival*).
 
-A corner has 3,033 paths: 3 x (528 + 65) across the seams, the 593 inputs of
-copy 0, the 593 outputs of copy 3, ``rst_n`` into each copy and the 64 scan
-inputs. ``scan_en`` is held low by case analysis, ``scan_out`` is constant in
-the functional mode, so the model has no arc to it, and ``inst_id`` is tied.
-These are not timed. Every path is listed in ``interface_paths.tsv``, and
-``summary.tsv`` gives the worst setup and hold slack of each group at each
-corner.
+In ``func`` a corner has 3,033 paths: 3 x (528 + 65) across the seams, the
+593 inputs of copy 0, the 593 outputs of copy 3, ``rst_n`` into each copy and
+the 64 scan inputs. ``scan_en`` is held low, ``scan_out`` is constant, so the
+``func`` model has no arc to it, and ``inst_id`` is tied. In ``shift`` the
+strip also times ``scan_en`` into each copy, the 64 ``scan_out`` bits from
+their last flip-flops and the path from ``scan_en`` through each copy's gate
+to ``scan_out``, over two shift cycles as in the block's constraints. A path
+fails on negative slack, and an interface path (seam, chain or result port)
+also fails under 6 ps of hold slack at FF in ``func``. Every path is listed in
+``interface_paths_func.tsv`` and ``interface_paths_shift.tsv``, and
+``summary_func.tsv`` and ``summary_shift.tsv`` give the worst setup and hold
+slack of each group at each corner.
+
+The harness fails its seams on the same 6 ps at FF, and the model agreement
+check of each mode (``make model-agreement``, ``make model-agreement-shift``)
+holds the models within 10 ps of flat timing on every seam and every scan
+path.
 
 Abstract obstructions
 ~~~~~~~~~~~~~~~~~~~~~
