@@ -75,7 +75,7 @@ with its own variation, is the chip's to time: what the block guarantees is
 the hold slack of the table at the end of this section, at least 6 ps beyond
 the 8 ps uncertainty at every port, and the chip spends it. The clock reaches
 the last register of a copy 174 ps (FF) and 276 ps (SS) after the ``clk``
-pin. The SRAMs are clocked 17 to 41 ps ahead of the registers that drive
+pin. The SRAMs are clocked 17 to 43 ps ahead of the registers that drive
 them, because their inputs need 50 ps of hold. That lead stays inside the
 copy, since no port path starts or ends at an SRAM.
 
@@ -99,17 +99,17 @@ are:
 ====== ======== ======== ===================================================
 Corner E (ps)   L (ps)   Register
 ====== ======== ======== ===================================================
-SS     226.05   261.71   ``u_chain.chain_west[514]``
-TT     173.09   202.73   ``u_correlation.product_lane[5].u_lane.low_product[3][5]``
-FF     144.99   167.91   ``u_correlation.accumulator[9][20]``
+SS     227.15   266.99   ``u_correlation.power_lane[1].u_lane.high_product[0][7]``
+TT     176.16   205.81   ``u_correlation.power_lane[1].u_lane.high_product[0][0]``
+FF     147.28   171.54   ``u_transform.beam_real[2][8]``
 ====== ======== ======== ===================================================
 
-L - E is 35.7 ps at SS and 22.9 ps at FF, about 15 % of the arrival and so
+L - E is 39.8 ps at SS and 24.3 ps at FF, about 15 % of the arrival and so
 wider than the 10 % that the derates alone give. The cells' Liberty gives
 every input pin a capacitance range, about 17 % wide on the clock buffers,
 and the early arrival loads each clock net with its low end and the late one
-with its high end. Without derates that alone spreads the register at FF by
-7.3 ps. Sign-off, the harness and the strip all time the clock this way, so
+with its high end. Without derates that alone spread release 1.4's reference
+register at FF by 7.3 ps. Sign-off, the harness and the strip all time the clock this way, so
 it is inside their figures.
 
 The values carry the derates already, so don't derate them again. Balance the
@@ -147,7 +147,7 @@ launch of an input          at E, in sign-off and at copy 0 of the strip
 capture of an output        at E in sign-off, and at L at copy 3 of the strip,
                             where the capturing register shares no clock path
                             with the launching one, so the strip reads an
-                            output L - E (22.9 ps at FF) worse than sign-off
+                            output L - E (24.3 ps at FF) worse than sign-off
 shared clock path           credited only inside one copy, never across a seam
                             or a port
 =========================== ===================================================
@@ -165,7 +165,7 @@ slack in sign-off plus the input's slack in sign-off plus 8 ps, because the
 seam counts the uncertainty once where the two ports count it twice. The sum
 is not exact: sign-off times each port with the constraints' driving cell and
 load, and the seam with the neighbour's own pin. On the release layout the
-sum gives 73.8 ps at FF and the harness reads 67.5 ps, about 6 ps less, from
+sum gives 67.2 ps at FF and the harness reads 62.6 ps, about 5 ps less, from
 those port conditions. What a copy's outputs guarantee is therefore more
 than what the next copy's inputs assume, in either mode and at every corner,
 by the seam's figure. In ``shift`` the hold checks of paths that registers launch are those of
@@ -180,23 +180,24 @@ The block keeps these margins at FF, in ps of slack beyond the uncertainty:
 ============================ ====== ===== ====================================
 Path                         Target Kept  How
 ============================ ====== ===== ====================================
-input port, sign-off         6      18.2  the ECO repairs the inputs to 14 ps
-                                          in the router's reading and the hold
-                                          trim keeps 14 ps, both starting the
-                                          inputs 6 ps early for the router's
-                                          slower extraction of the input pins'
-                                          nets
-output port, sign-off        6      45.8  the ECO repairs the outputs to 20 ps
-                                          (its 3 ps margin plus 17 ps) in the
-                                          router's reading and the hold trim
-                                          keeps 17 ps
-output port, strip           6      24.5  as for sign-off, less L - E
-input port of copy 0, strip  6      21.1  as for sign-off
-abutted seam, harness        6      67.5  both sides plus 8 ps, less the port
+input port, sign-off         6      13.3  the ECO repairs the inputs to 14 ps
+                                          and the hold trim keeps 14 ps, both
+                                          on sign-off's extraction
+output port, sign-off        6      46.0  the ECO repairs the outputs to 20 ps
+                                          (its 3 ps margin plus 17 ps) and the
+                                          hold trim keeps 17 ps
+output port, strip           6      21.9  as for sign-off, less L - E
+input port of copy 0, strip  6      13.7  as for sign-off
+abutted seam, harness        6      62.6  both sides plus 8 ps, less the port
                                           conditions
+``scan_en``, strip, shift    0      20.6  the repairs time ``scan_en`` with
+                                          the other inputs
+``scan_out``, strip, shift   0      37.1  as the other outputs, in ``shift``
+feed-through, strip, shift   0      111.2 ``scan_en`` through the gate to
+                                          ``scan_out``
 ============================ ====== ===== ====================================
 
-At SS every port of the strip keeps more than 56 ps. The strip and the
+At SS every port of the strip keeps more than 38 ps, in both modes. The strip and the
 harness are run on every sign-off (see *Building the strip*).
 
 Power
@@ -209,8 +210,8 @@ the west or east edge, so abutted copies can't short. Your M8 must cross the
 straps and drop vias onto them.
 
 The IR-drop run of the block feeds each rail where an M8 pair every 15 um
-crosses its straps, 240 points a rail, and reads 0.79 % on VDD and 0.72 % on
-VSS at 33.3 mW (TT, workload). Drops of the chip and the block add. Of the 3 %
+crosses its straps, 240 points a rail, and reads 0.77 % on VDD and 0.72 % on
+VSS at 27.6 mW (TT, workload). Drops of the chip and the block add. Of the 3 %
 per rail, the block takes 1 % for itself, which leaves 2 % for your M8, M9 and
 bumps. If your M8 pitch differs from 15 um, the block's figure must be run
 again with your feed points.
