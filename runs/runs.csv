@@ -44,3 +44,7 @@ gating-signoff,make signoff of the gated RTL with leakage recovery (record check
 release-1.2,whole sign-off with the release bars (SIGNOFF PASS),24.3,0.0,7.9,0,0,6310,40647,release-1.2.rst
 release-1.3,whole sign-off with the release bars (SIGNOFF PASS),24.3,0.0,7.9,0,0,6310,40647,release-1.3.rst
 release-1.4,whole sign-off with the release bars (SIGNOFF PASS),46.5,0.0,2.0,0,0,6214,39213,release-1.4.rst
+scan-enable-first,sign-off timing alone on release 1.4's layout with scan_en free in shift (SIGNOFF FAIL: output setup in shift),-1207.0,-13740.0,2.0,0,not run,6214,39213,scan-enable.rst
+eco-signoff-extraction,whole sign-off with --record (SIGNOFF PASS),46.5,0.0,5.1,0,0,6214,39219,hold-extraction.rst
+record-1.5,whole sign-off with --record (SIGNOFF PASS),45.2,0.0,5.1,0,0,6194,38979,release-1.5.rst
+release-1.5,whole sign-off with the release bars (SIGNOFF PASS),45.2,0.0,5.1,0,0,6194,38979,release-1.5.rst
