@@ -23,19 +23,7 @@ if { $::env(HARNESS_CLOCK) == "propagated" } {
 
 # Annotate each copy with the block's parasitics
 if { !$model } {
-  set spefs $::env(HARNESS_SPEFS)
-  if { [llength $spefs] != $copies } {
-    fail "[llength $spefs] parasitics files for $copies copies"
-  }
-  for {set copy 0} {$copy < $copies} {incr copy} {
-    read_spef -path u_copy$copy [lindex $spefs $copy]
-  }
-
-  # Replace the nets that cross a copy's edge with their joined wires
-  # Read per copy, such a net keeps only its capacitance beyond the copy that
-  # drives it, and the wire delay into the far copy's input is lost.
-  read_spef $::env(HARNESS_JOINS)
-  puts "harness timing: parasitics read for $copies copies"
+  read_copy_parasitics $copies
 }
 
 # Return the input pins that a bit of a copy's bus reaches first

@@ -10,15 +10,7 @@ source [file join [file dirname [info script]] copies.tcl]
 # Read ahead of the constraints, which take the clock arrival that the port
 # budgets count from, and need the wires for it.
 if { !$model } {
-  set spefs $::env(HARNESS_SPEFS)
-  if { [llength $spefs] != $copies } {
-    fail "[llength $spefs] parasitics files for $copies copies"
-  }
-  for {set copy 0} {$copy < $copies} {incr copy} {
-    read_spef -path u_copy$copy [lindex $spefs $copy]
-  }
-  read_spef $::env(HARNESS_JOINS)
-  puts "harness timing: parasitics read for $copies copies"
+  read_copy_parasitics $copies
 }
 
 # Constrain the harness
