@@ -204,12 +204,16 @@ $(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256 $(ECO_SPEF_D
 	@grep -q "Number of violations = 0\." $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco.log || \
 	    { echo "ECO routing left violations"; exit 1; }
 
-# Stream the ECO layout beside the flow's own, so the technology file finds its LEFs
-$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
+# Stream a layout beside the flow's own, so the technology file finds its LEFs
+define stream_layout
 	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
 	    -rd in_files="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
 	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/objects/asap7/$(DESIGN_NAME)/base/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco_gds.log
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/$(basename $(@F))_gds.log
+endef
+
+$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
+	$(stream_layout)
 
 eco: $(RESULTS)/7_eco.gds
 
@@ -226,27 +230,40 @@ layout-picture: $(LAYOUT_PICTURE)
 # Sign-off of the final layout, then the project's own checks on it
 # Every check runs, and the target fails if any of them failed. Misses listed
 # in signoff/pending leave the sign-off command at SIGNOFF OPEN, which passes.
+# The own checks run the scripts and constraints under CHECK_ROOT, a copy of
+# the project where an ECO patches them.
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
+CHECK_ROOT := $(PROJECT_ROOT)
 FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
+FINAL_GDS := $(RESULTS)/7_eco.gds
+FINAL_NETLIST := $(RESULTS)/7_eco.v
+FINAL_SCAN_DEF := $(RESULTS)/scan_chains.def
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
     signoff-scan scan-enable-paths signoff-harness signoff-hold hold-drift hold-drift-case model-agreement harness-interface-hold-case \
     model-agreement-shift views-manifest-case strip strip-cases
 
-signoff: eco
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)
-	@echo "signoff: the sign-off command and every own check passed"
+# Release 1.5's database keeps its sign-off, and the own checks run on the scan
+# output ECO's layout, which is the one handed off.
+signoff: eco scan-out-eco eco-tree
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
+	@echo "signoff: the sign-off command on both layouts and every own check passed"
 
 signoff-run:
 	@mkdir -p $(PROJECT_ROOT)/build/signoff
-	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 
 signoff-floorplan:
 	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)
 
 signoff-placed:
-	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	@for sdc in $(MODE_SDCS); do \
 	    echo "Placed design checks of $(FINAL_DB) with $$sdc"; \
 	    CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(FINAL_DB) CHECK_SDC=$$sdc \
 	        $(router) flow/check_placed.tcl > $(FLOW_DIR)/check_final_$$(basename $$sdc .sdc).log 2>&1 || \
@@ -265,10 +282,10 @@ signoff-macro-power:
 	python3 scripts/macro_power.py $(SIGNOFF_OUT)/power/instances.tsv
 
 signoff-scan:
-	scripts/scan_shift --layout $(FINAL_DB) --scan-def $(RESULTS)/scan_chains.def --out $(PROJECT_ROOT)/build/scan_shift/final
+	$(CHECK_ROOT)/scripts/scan_shift --layout $(FINAL_DB) --scan-def $(FINAL_SCAN_DEF) --out $(PROJECT_ROOT)/build/scan_shift/final
 
-# Hold buffer census against the release bar of 3,000, its failing cases, and the hold paths behind it
-HOLD_BUFFER_LIMIT := 3000
+# Hold buffer census against the release bar of 2,000, its failing cases, and the hold paths behind it
+HOLD_BUFFER_LIMIT := 2000
 
 signoff-hold:
 	$(MAKE) --no-print-directory hold-census hold-census-cases hold-paths CENSUS_MAX_BUFFERS=$(HOLD_BUFFER_LIMIT)
@@ -279,9 +296,9 @@ SCAN_ENABLE_DIR := $(PROJECT_ROOT)/build/scan_enable
 scan-enable-paths:
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	@for corner in SS FF; do \
-	    PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DB=$(FINAL_DB) \
+	    PROJECT_ROOT=$(CHECK_ROOT) FLOW_HOME=$(FLOW_HOME) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DB=$(FINAL_DB) \
 	    SCAN_ENABLE_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SCAN_ENABLE_TABLE=$(SCAN_ENABLE_DIR)/paths_$$corner.tsv \
-	        THREADS=4 tools/router.sh scripts/scan_enable/paths.tcl > $(SCAN_ENABLE_DIR)/paths_$$corner.log 2>&1 || \
+	        THREADS=4 tools/router.sh $(CHECK_ROOT)/scripts/scan_enable/paths.tcl > $(SCAN_ENABLE_DIR)/paths_$$corner.log 2>&1 || \
 	        { tail -5 $(SCAN_ENABLE_DIR)/paths_$$corner.log; exit 1; }; \
 	    grep "^scan enable: $$corner" $(SCAN_ENABLE_DIR)/paths_$$corner.log; \
 	done
@@ -315,28 +332,28 @@ hold-drift-case: hold-drift
 	else grep "FAIL" $(HOLD_DRIFT_DIR)/case_ports.log; echo "hold drift failed a port that the router reads above sign-off, as it must"; fi
 
 signoff-harness:
-	scripts/harness/run --netlist $(RESULTS)/7_eco.v --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
+	$(CHECK_ROOT)/scripts/harness/run --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
 	    --out $(PROJECT_ROOT)/build/harness/final
 
-# Parasitics of the final layout, extracted as sign-off extracts them
+# Parasitics of a final layout, extracted as sign-off extracts them
 FINAL_SPEF := $(RESULTS)/7_eco_extracted.spef
 
-$(FINAL_SPEF): $(RESULTS)/7_eco.gds flow/extract.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$@ \
+$(RESULTS)/%_extracted.spef: $(RESULTS)/%.gds flow/extract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(RESULTS)/$*.def EXTRACT_SPEF=$@ \
 	    openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl \
-	    > $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_extract.log 2>&1 || \
-	    { tail -5 $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_extract.log; exit 1; }
+	    > $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/$*_extract.log 2>&1 || \
+	    { tail -5 $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/$*_extract.log; exit 1; }
 
 # Hand-off views from the final layout, each corner in a run of its own on four threads
 VIEWS_DIR := $(PROJECT_ROOT)/build/views
 VIEW_ENV = VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(FINAL_SPEF) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
-    PROJECT_ROOT=$(PROJECT_ROOT) THREADS=4 VIEW_ABSTRACT_HOOK=$(VIEW_ABSTRACT_HOOK) VIEW_DATABASE_DEF=$(VIEWS_DATABASE_DEF)
+    PROJECT_ROOT=$(CHECK_ROOT) THREADS=4 VIEW_ABSTRACT_HOOK=$(VIEW_ABSTRACT_HOOK) VIEW_DATABASE_DEF=$(VIEWS_DATABASE_DEF)
 VIEWS_LOG_DIR := $(PROJECT_ROOT)/build/views_check
 VIEWS_DATABASE_DEF := $(VIEWS_LOG_DIR)/database.def
 VIEWS_REPORT := $(SIGNOFF_OUT)/report.json
 VIEWS_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo +changes)
 
-views: $(RESULTS)/7_eco.gds $(FINAL_SPEF)
+views: $(FINAL_GDS) $(FINAL_SPEF)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
 	@for corner in SS TT FF; do \
@@ -354,17 +371,17 @@ views: $(RESULTS)/7_eco.gds $(FINAL_SPEF)
 	    python3 scripts/views_latency.py --lib $(VIEWS_DIR)/$(DESIGN_NAME)_shift_$$corner.lib --corner $$corner \
 	        --reference $(VIEWS_LOG_DIR)/reference_shift_$$corner.tsv || exit 1; \
 	done
-	cp $(RESULTS)/7_eco.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
-	cp $(RESULTS)/scan_chains.def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN_NAME).gds
+	cp $(FINAL_SCAN_DEF) $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
-	    --def $(FINAL_DEF) --gds $(RESULTS)/7_eco.gds --report $(VIEWS_REPORT) --commit "$(VIEWS_COMMIT)" \
+	    --def $(FINAL_DEF) --gds $(FINAL_GDS) --report $(VIEWS_REPORT) --commit "$(VIEWS_COMMIT)" \
 	    --out $(VIEWS_DIR)/$(DESIGN_NAME)_manifest.tsv
 
 # Manifest check against a sign-off report that names another DEF, which must fail
 views-manifest-case: views
 	@sed -f tests/cases/views/other_def.sed $(VIEWS_REPORT) > $(VIEWS_LOG_DIR)/case_report.json
 	@if python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
-	    --def $(FINAL_DEF) --gds $(RESULTS)/7_eco.gds --report $(VIEWS_LOG_DIR)/case_report.json --commit case \
+	    --def $(FINAL_DEF) --gds $(FINAL_GDS) --report $(VIEWS_LOG_DIR)/case_report.json --commit case \
 	    --out $(VIEWS_LOG_DIR)/case_manifest.tsv > $(VIEWS_LOG_DIR)/case.log 2>&1; then \
 	    echo "views manifest passed a DEF that sign-off did not judge, which it must not"; exit 1; \
 	else grep "^FAIL" $(VIEWS_LOG_DIR)/case.log; echo "views manifest failed a DEF that sign-off did not judge, as it must"; fi
@@ -376,7 +393,7 @@ views-manifest-case: views
 
 # Agreement of the SS, TT and FF timing views with flat timing of the four-copy harness
 model-agreement: views
-	scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
+	$(CHECK_ROOT)/scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
 	    --corners "SS TT FF" --models "$(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)" \
 	    --out $(PROJECT_ROOT)/build/harness/models
 
@@ -387,9 +404,9 @@ MODELS_SHIFT_ARGS = --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef 
     --view $(FINAL_DEF) --scan-def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
 
 model-agreement-shift: views
-	scripts/harness/run $(MODELS_SHIFT_ARGS) --corners "SS TT FF" \
+	$(CHECK_ROOT)/scripts/harness/run $(MODELS_SHIFT_ARGS) --corners "SS TT FF" \
 	    --models "$(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)" --out $(MODELS_SHIFT_DIR)
-	@if scripts/harness/run $(MODELS_SHIFT_ARGS) --corners SS --models SS=$(VIEWS_DIR)/$(DESIGN_NAME)_shift_SS.lib \
+	@if $(CHECK_ROOT)/scripts/harness/run $(MODELS_SHIFT_ARGS) --corners SS --models SS=$(VIEWS_DIR)/$(DESIGN_NAME)_shift_SS.lib \
 	    --edit-model tests/cases/harness/late_scan_out_arc.tsv --out $(MODELS_SHIFT_DIR)/case_late_scan_out_arc \
 	    > $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log 2>&1; then \
 	    echo "model comparison passed a late scan_out arc, which it must not"; exit 1; fi
@@ -583,3 +600,6 @@ ci:
 	@echo "ci: all checks passed"
 
 FORCE:
+
+# Functional ECO on the final database
+include eco/eco.mk
