@@ -14,7 +14,7 @@ hold-census:
 	$(CENSUS) --def $(CENSUS_DEF) --lef $(CELL_LEFS) --out $(CENSUS_OUT) \
 	    $(if $(CENSUS_MAX_BUFFERS),--max-buffers $(CENSUS_MAX_BUFFERS))
 
-# Census on edited copies of the layout or the cell views, each of which must fail
+# Census on edited copies of the layout or the cell views, and on a chain one hold buffer over the bar, each of which must fail
 hold-census-cases:
 	@mkdir -p $(CENSUS_OUT)/cases; status=0; \
 	for case in tests/cases/census/*.def.sed tests/cases/census/*.lef.sed; do \
@@ -33,6 +33,16 @@ hold-census-cases:
 	    > $(CENSUS_OUT)/cases/limit.log 2>&1; then \
 	    echo "  passed, which it must not"; status=1; \
 	else grep '^FAIL' $(CENSUS_OUT)/cases/limit.log | sed 's/^/  /'; fi; \
+	echo "Case one hold buffer over the bar of $(CENSUS_MAX_BUFFERS)"; \
+	if [ -z "$(CENSUS_MAX_BUFFERS)" ]; then echo "  no bar given"; exit 1; fi; \
+	python3 tests/cases/census/hold_chain_def.py --buffers $$(( $(CENSUS_MAX_BUFFERS) + 1 )) \
+	    --out $(CENSUS_OUT)/cases/over_bar.def | sed 's/^/  /'; \
+	if $(CENSUS) --def $(CENSUS_OUT)/cases/over_bar.def --lef $(CELL_LEFS) --out $(CENSUS_OUT)/cases/over_bar \
+	    --max-buffers $(CENSUS_MAX_BUFFERS) > $(CENSUS_OUT)/cases/over_bar.log 2>&1; then \
+	    echo "  passed, which it must not"; status=1; \
+	elif grep -q "^FAIL $$(( $(CENSUS_MAX_BUFFERS) + 1 )) hold buffers, more than $(CENSUS_MAX_BUFFERS)$$" $(CENSUS_OUT)/cases/over_bar.log; then \
+	    grep '^FAIL' $(CENSUS_OUT)/cases/over_bar.log | sed 's/^/  /'; \
+	else echo "  failed for another reason"; tail -3 $(CENSUS_OUT)/cases/over_bar.log; status=1; fi; \
 	exit $$status
 
 # Hold paths at FF of each census class, on the layout and its sign-off parasitics
