@@ -1,0 +1,121 @@
+# Scan output register ECO on release 1.5's routed database
+
+.PHONY: eco-tree scan-out-eco
+
+# Copy of the project with the ECO's patches applied
+# The frozen design's constraints and checks stay as they are. Where the ECO
+# changes one, make patches this copy and the ECO's checks read it from here.
+ECO_DIR := $(PROJECT_ROOT)/build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE_FOLDERS := constraints flow model rtl scripts tests tb tools
+
+$(ECO_DIR)/tree.sha256: FORCE
+	$(call hash_stamp,$(ECO_PATCHES) $(shell find $(ECO_TREE_FOLDERS) -type f | sort))
+
+$(ECO_TREE)/constraints/shift.sdc: $(ECO_DIR)/tree.sha256
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
+	cp -r $(ECO_TREE_FOLDERS) $(ECO_TREE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -s -p1 -d $(ECO_TREE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@if cmp -s constraints/shift.sdc $@; then echo "eco: the shift constraints are unchanged"; exit 1; fi
+
+eco-tree: $(ECO_TREE)/constraints/shift.sdc
+
+# Settings of the ECO stage
+ECO_ENV = ECO_SHIFT_SDC=$(ECO_TREE)/constraints/shift.sdc ECO_WINDOW_UM=3 ECO_HOLD_TARGET_PS=15 \
+    ECO_HOLD_CELL=HB4xp67_ASAP7_75t_L ECO_HOLD_STEP_PS=30
+
+# Registers in front of the scan output buffers, rerun whenever the script or the tree changes
+ECO_DB := $(RESULTS)/8_scan_out.odb
+ECO_DEF := $(RESULTS)/8_scan_out.def
+ECO_NETLIST := $(RESULTS)/8_scan_out.v
+ECO_GDS := $(RESULTS)/8_scan_out.gds
+ECO_SPEF := $(RESULTS)/8_scan_out_extracted.spef
+ECO_SCAN_DEF := $(RESULTS)/8_scan_out_scan_chains.def
+
+$(ECO_DIR)/scan_out.sha256: $(ECO_TREE)/constraints/shift.sdc FORCE
+	$(call hash_stamp,eco/scan_out.tcl $(ECO_TREE)/constraints/shift.sdc,$(ECO_ENV))
+
+$(ECO_DEF): $(RESULTS)/7_eco.def $(ECO_DIR)/scan_out.sha256
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scan_out.tcl RUN_LOG_NAME_STEM=8_scan_out
+	@grep -q "Number of violations = 0\." $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/8_scan_out.log || \
+	    { echo "scan out eco: routing left violations"; exit 1; }
+	@grep "^scan out eco:" $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/8_scan_out.log | tail -20
+
+# Stream the ECO layout, then extract it as sign-off does by the final layout's rule
+$(ECO_GDS): $(ECO_DEF)
+	$(stream_layout)
+
+scan-out-eco: $(ECO_GDS) $(ECO_SPEF)
+
+# The own checks of make signoff, on the ECO's layout, its sign-off and the patched copy
+ECO_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)_eco
+ECO_CHECK_VARS = CHECK_ROOT=$(ECO_TREE) SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+    FINAL_DB=$(ECO_DB) FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS) FINAL_NETLIST=$(ECO_NETLIST) FINAL_SPEF=$(ECO_SPEF) \
+    FINAL_SCAN_DEF=$(ECO_SCAN_DEF) MODE_SDCS="constraints/func.sdc $(ECO_TREE)/constraints/shift.sdc"
+ECO_CHECKS = $(SIGNOFF_CHECKS) scan-capture-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case
+
+.PHONY: eco-signoff scan-capture-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case
+
+eco-signoff: scan-out-eco
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS)
+
+# Scan shift and capture on a scan definition that leaves out chain 5's new register, which must fail
+scan-capture-case: scan-out-eco eco-tree
+	@mkdir -p $(PROJECT_ROOT)/build/scan_shift
+	@if $(ECO_TREE)/scripts/scan_shift --layout $(ECO_DB) --scan-def $(ECO_SCAN_DEF) \
+	    --edit-scan-def tests/cases/eco/scan_def_without_register.sed --out $(PROJECT_ROOT)/build/scan_shift/case_without_register \
+	    > $(PROJECT_ROOT)/build/scan_shift/case_without_register.log 2>&1; then \
+	    echo "scan capture passed a chain without its scan_out register, which it must not"; exit 1; fi
+	@grep -q "chain 5, capture, 0 elements traced" $(PROJECT_ROOT)/build/scan_shift/case_without_register.log || \
+	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_without_register.log; exit 1; }
+	@grep -E "FAIL|ERROR" $(PROJECT_ROOT)/build/scan_shift/case_without_register.log | cut -c 1-140 | sed 's/^/  /'
+	@echo "scan capture failed a chain without its scan_out register, as it must"
+
+# Scan enable paths on release 1.5's layout, whose scan_en still reaches scan_out through the gate, which must fail
+RELEASE_DB := $(RESULTS)/7_eco.odb
+RELEASE_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
+
+scan-enable-case: eco-tree
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@if PROJECT_ROOT=$(ECO_TREE) FLOW_HOME=$(FLOW_HOME) SCAN_ENABLE_CORNER=SS SCAN_ENABLE_DB=$(RELEASE_DB) \
+	    SCAN_ENABLE_SPEF=$(RELEASE_SIGNOFF_OUT)/parasitics/SS.spef SCAN_ENABLE_TABLE=$(SCAN_ENABLE_DIR)/case_feedthrough.tsv \
+	    THREADS=4 tools/router.sh $(ECO_TREE)/scripts/scan_enable/paths.tcl > $(SCAN_ENABLE_DIR)/case_feedthrough.log 2>&1; then \
+	    echo "scan enable paths passed release 1.5's feed-through to scan_out, which they must not"; exit 1; fi
+	@grep -q "scan enable: scan_en reaches scan_out" $(SCAN_ENABLE_DIR)/case_feedthrough.log || \
+	    { echo "scan enable paths failed for another reason"; tail -5 $(SCAN_ENABLE_DIR)/case_feedthrough.log; exit 1; }
+	@grep -o "scan enable: scan_en reaches.*" $(SCAN_ENABLE_DIR)/case_feedthrough.log | head -1 | sed 's/^/  /'
+	@echo "scan enable paths failed release 1.5's feed-through to scan_out, as they must"
+
+# Four-state check of the control outputs after reset on the ECO's netlist, and
+# on a copy whose scan_out_register_3 has no clock, which must fail
+xcheck-netlist: scan-out-eco eco-tree
+	$(ECO_TREE)/scripts/xcheck --netlist $(ECO_NETLIST)
+
+xcheck-netlist-case: scan-out-eco eco-tree
+	@mkdir -p $(ECO_DIR)
+	@if $(ECO_TREE)/scripts/xcheck --netlist $(ECO_NETLIST) --edit tests/cases/xcheck/scan_out_register_unclocked.sed \
+	    > $(ECO_DIR)/xcheck_case.log 2>&1; then \
+	    echo "four-state check passed a scan_out register without a clock, which it must not"; exit 1; fi
+	@grep -q "unknown control output scan_out" $(ECO_DIR)/xcheck_case.log || \
+	    { echo "four-state check failed for another reason"; tail -5 $(ECO_DIR)/xcheck_case.log; exit 1; }
+	@grep -m 2 "unknown control output" $(ECO_DIR)/xcheck_case.log | sed 's/^/  /'
+	@echo "four-state check failed a scan_out register without a clock, as it must"
+
+# Shift harness with the port buffer of scan_out[5] fed past its register, which must fail
+HARNESS_FEED_THROUGH_DIR := $(PROJECT_ROOT)/build/harness/case_feed_through
+
+harness-feed-through-case: views eco-tree
+	@mkdir -p $(HARNESS_CASE_DIR)
+	@if $(ECO_TREE)/scripts/harness/run --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+	    --view $(FINAL_DEF) --scan-def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def --corners SS \
+	    --edit-netlist tests/cases/harness/scan_out_feed_through.v.sed --out $(HARNESS_FEED_THROUGH_DIR) \
+	    > $(HARNESS_CASE_DIR)/case_feed_through.log 2>&1; then \
+	    echo "harness passed a feed-through from scan_en to scan_out, which it must not"; exit 1; fi
+	@grep -q "^harness timing: feed-through from scan_en to scan_out" $(HARNESS_CASE_DIR)/case_feed_through.log || \
+	    { echo "harness did not find the feed-through"; tail -5 $(HARNESS_CASE_DIR)/case_feed_through.log; exit 1; }
+	@grep "^harness timing: feed-through" $(HARNESS_CASE_DIR)/case_feed_through.log | sed 's/^/  /'
+	@echo "harness failed a feed-through from scan_en to scan_out, as it must"

@@ -1,0 +1,1 @@
+/^ *scan_out_register_5 /d
