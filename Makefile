@@ -217,15 +217,6 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
 
 eco: $(RESULTS)/7_eco.gds
 
-# Layout picture of the README, a generated file drawn by OpenROAD from the final DEF
-LAYOUT_PICTURE := doc/images/$(DESIGN_NAME).png
-
-$(LAYOUT_PICTURE): $(RESULTS)/7_eco.def
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
-	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
-	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
-
-layout-picture: $(LAYOUT_PICTURE)
 
 # Sign-off of the final layout, then the project's own checks on it
 # Every check runs, and the target fails if any of them failed. Misses listed
@@ -305,8 +296,10 @@ scan-enable-paths:
 
 # Hold slack that each step of the flow loses on its way to sign-off, at FF
 HOLD_DRIFT_DIR := $(PROJECT_ROOT)/build/hold_drift
-HOLD_DRIFT_STEPS = $(foreach step,cts global_route_start global_route route eco,$(step)=$(REPORTS)/hold_$(step).rpt) \
+HOLD_DRIFT_LAYOUT_STEPS := cts global_route_start global_route route eco
+HOLD_DRIFT_STEPS = $(foreach step,$(HOLD_DRIFT_LAYOUT_STEPS),$(step)=$(REPORTS)/hold_$(step).rpt) \
     signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt
+HOLD_DRIFT_ROUTER_PORTS := $(REPORTS)/port_hold_eco.tsv
 
 hold-drift:
 	@mkdir -p $(HOLD_DRIFT_DIR)
@@ -314,7 +307,7 @@ hold-drift:
 	    FLOW_HOME=$(FLOW_HOME) THREADS=4 tools/router.sh scripts/hold_drift/endpoints.tcl > $(HOLD_DRIFT_DIR)/endpoints.log 2>&1 || \
 	    { tail -5 $(HOLD_DRIFT_DIR)/endpoints.log; exit 1; }
 	python3 scripts/hold_drift/drift.py --near 15 --out $(HOLD_DRIFT_DIR)/drift.tsv $(HOLD_DRIFT_STEPS) \
-	    --router-ports $(REPORTS)/port_hold_eco.tsv --signoff-timing $(SIGNOFF_OUT)/timing/func/FF/sta.tsv \
+	    --router-ports $(HOLD_DRIFT_ROUTER_PORTS) --signoff-timing $(SIGNOFF_OUT)/timing/func/FF/sta.tsv \
 	    --ports-out $(HOLD_DRIFT_DIR)/ports.tsv
 
 # Drift on a step report with one line damaged, which must fail
@@ -473,7 +466,7 @@ check-placed-cases: $(RESULTS)/3_place.odb
 	done; exit $$status
 
 # Floorplan check of the placed design and the flow settings
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(CELL_LEFS)
+FLOORPLAN_CHECK = python3 $(CHECK_ROOT)/scripts/check_floorplan.py --lef $(CELL_LEFS)
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(FLOORPLAN_CHECK) --placed $(PLACED_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)
@@ -585,7 +578,7 @@ mutant-equivalence:
 # folder (xcheck, scan-shift, harness). The layout lane's steps use up to eight threads
 # and the bench lane's up to four, which keeps CI within twelve.
 CI_LAYOUT_LANE := ci-flow equivalence early xcheck check-cases ci-layout-checks bench-cases mutant-cases
-CI_BENCH_LANE := function mutant-equivalence unit cover-points cover-points-case
+CI_BENCH_LANE := function eco-config mutant-equivalence unit cover-points cover-points-case
 CI_LANE = $(MAKE) --no-print-directory -j1
 
 ci:

@@ -51,14 +51,28 @@ $(ECO_GDS): $(ECO_DEF)
 
 scan-out-eco: $(ECO_GDS) $(ECO_SPEF)
 
+# Layout picture of the README, a generated file drawn by OpenROAD from the ECO's DEF
+LAYOUT_PICTURE := doc/images/$(DESIGN_NAME).png
+
+$(LAYOUT_PICTURE): $(ECO_DEF)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
+	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
+
+layout-picture: $(LAYOUT_PICTURE)
+
 # The own checks of make signoff, on the ECO's layout, its sign-off and the patched copy
 ECO_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)_eco
 ECO_CHECK_VARS = CHECK_ROOT=$(ECO_TREE) SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
     FINAL_DB=$(ECO_DB) FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS) FINAL_NETLIST=$(ECO_NETLIST) FINAL_SPEF=$(ECO_SPEF) \
-    FINAL_SCAN_DEF=$(ECO_SCAN_DEF) MODE_SDCS="constraints/func.sdc $(ECO_TREE)/constraints/shift.sdc"
-ECO_CHECKS = $(SIGNOFF_CHECKS) scan-capture-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case
+    FINAL_SCAN_DEF=$(ECO_SCAN_DEF) MODE_SDCS="constraints/func.sdc $(ECO_TREE)/constraints/shift.sdc" \
+    HOLD_DRIFT_LAYOUT_STEPS="cts global_route_start global_route route eco scan_out" \
+    HOLD_DRIFT_ROUTER_PORTS=$(REPORTS)/port_hold_scan_out.tsv
+ECO_CHECKS = $(SIGNOFF_CHECKS) scan-capture-case scan-capture-cycle-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case \
+    scan-out-slack scan-out-slack-case floorplan-register-case
 
-.PHONY: eco-signoff scan-capture-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case
+.PHONY: eco-signoff scan-capture-case scan-capture-cycle-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case \
+    scan-out-slack scan-out-slack-case floorplan-register-case
 
 eco-signoff: scan-out-eco
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS)
@@ -74,6 +88,20 @@ scan-capture-case: scan-out-eco eco-tree
 	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_without_register.log; exit 1; }
 	@grep -E "FAIL|ERROR" $(PROJECT_ROOT)/build/scan_shift/case_without_register.log | cut -c 1-140 | sed 's/^/  /'
 	@echo "scan capture failed a chain without its scan_out register, as it must"
+
+# Scan shift and capture with chain 5's register made inverting, so that scan_out shows 1 after a
+# capture cycle, which must fail
+scan-capture-cycle-case: scan-out-eco eco-tree
+	@mkdir -p $(PROJECT_ROOT)/build/scan_shift
+	@if $(ECO_TREE)/scripts/scan_shift --layout $(ECO_DB) --scan-def $(ECO_SCAN_DEF) \
+	    --edit tests/cases/eco/inverting_register_5.v.sed --edit-scan-def tests/cases/eco/inverting_register_5.def.sed \
+	    --out $(PROJECT_ROOT)/build/scan_shift/case_inverting_register \
+	    > $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log 2>&1; then \
+	    echo "scan capture passed an inverting scan_out register, which it must not"; exit 1; fi
+	@grep -q "chain 5, capture cycle, register last" $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log || \
+	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log; exit 1; }
+	@grep -E "capture cycle, register last|FAIL" $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log | cut -c 1-160 | sed 's/^/  /'
+	@echo "scan capture failed an inverting scan_out register, as it must"
 
 # Scan enable paths on release 1.5's layout, whose scan_en still reaches scan_out through the gate, which must fail
 RELEASE_DB := $(RESULTS)/7_eco.odb
@@ -119,3 +147,39 @@ harness-feed-through-case: views eco-tree
 	    { echo "harness did not find the feed-through"; tail -5 $(HARNESS_CASE_DIR)/case_feed_through.log; exit 1; }
 	@grep "^harness timing: feed-through" $(HARNESS_CASE_DIR)/case_feed_through.log | sed 's/^/  /'
 	@echo "harness failed a feed-through from scan_en to scan_out, as it must"
+
+# Patches apply and the ECO's sign-off configuration reads, for CI, which builds no routed layout
+.PHONY: eco-config
+eco-config: eco-tree
+	signoff validate signoff/$(DESIGN_NAME)_eco.toml
+
+# Worst setup and hold at scan_out in both modes and every corner, from the ECO's sign-off,
+# and the same on release 1.5's sign-off, where scan_out starts at no register, which must fail
+scan-out-slack:
+	@mkdir -p $(ECO_DIR)
+	python3 eco/scan_out_slack.py --signoff $(ECO_SIGNOFF_OUT) --out $(ECO_DIR)/scan_out_slack.tsv
+
+scan-out-slack-case:
+	@mkdir -p $(ECO_DIR)
+	@if python3 eco/scan_out_slack.py --signoff $(RELEASE_SIGNOFF_OUT) --out $(ECO_DIR)/case_scan_out_slack.tsv \
+	    > $(ECO_DIR)/case_scan_out_slack.log 2>&1; then \
+	    echo "scan out slack passed release 1.5's scan_out, which it must not"; exit 1; fi
+	@grep -q "not at a scan_out register" $(ECO_DIR)/case_scan_out_slack.log || \
+	    { echo "scan out slack failed for another reason"; tail -5 $(ECO_DIR)/case_scan_out_slack.log; exit 1; }
+	@grep -m 2 "not at a scan_out register" $(ECO_DIR)/case_scan_out_slack.log | sed 's/^/  /'
+	@echo "scan out slack failed release 1.5's scan_out, as it must"
+
+# Floorplan check of release 1.5's layout, whose chains end in no register, which must fail
+floorplan-register-case: eco-tree
+	@mkdir -p $(ECO_DIR)
+	@if python3 $(ECO_TREE)/scripts/check_floorplan.py --lef $(CELL_LEFS) --placed $(RESULTS)/7_eco.def --start $(START_DEF) \
+	    --settings $(FLOW_CONFIG) > $(ECO_DIR)/case_floorplan_register.log 2>&1; then \
+	    echo "floorplan check passed chains without a scan_out register, which it must not"; exit 1; fi
+	@grep -q "0 of 16 chains end in a register" $(ECO_DIR)/case_floorplan_register.log || \
+	    { echo "floorplan check failed for another reason"; grep FAIL $(ECO_DIR)/case_floorplan_register.log | head -3; exit 1; }
+	@grep "FAIL" $(ECO_DIR)/case_floorplan_register.log | sed 's/^/  /'
+	@echo "floorplan check failed chains without a scan_out register, as it must"
+
+# Any own check alone on the ECO's layout, such as make eco-check-strip
+eco-check-%: eco-tree
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)

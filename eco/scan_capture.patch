@@ -1,5 +1,5 @@
 diff --git a/scripts/scan_shift b/scripts/scan_shift
-index 7e48f88..360701c 100755
+index 7e48f88..a087935 100755
 --- a/scripts/scan_shift
 +++ b/scripts/scan_shift
 @@ -8,6 +8,8 @@ layout=""
@@ -29,7 +29,7 @@ index 7e48f88..360701c 100755
    [ -s "$file" ] || fail "missing file $file"
  done
  platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-@@ -59,14 +63,52 @@ if [ -n "$edit" ]; then
+@@ -59,14 +63,54 @@ if [ -n "$edit" ]; then
    mv "$out/kumquat_bsel_edited.v" "$out/kumquat_bsel.v"
  fi
  
@@ -63,6 +63,7 @@ index 7e48f88..360701c 100755
 +        printf "    to_scan_out[%d] = new[%d];\n", chain, count[chain]
 +        printf "    capture_constant[%d] = new[%d];\n", chain, count[chain]
 +        printf "    captured[%d] = new[%d];\n", chain, count[chain]
++        printf "    gate_after[%d] = new[%d];\n", chain, count[chain]
 +      }
 +    } else if (pass == 3) {
 +      print "endfunction\n\ntask automatic read_captured();"
@@ -74,6 +75,7 @@ index 7e48f88..360701c 100755
 +    printf "    element_name[%d][%d] = \"%s\";\n", $1, $2, $3
 +    printf "    to_scan_out[%d][%d] = 1%sb%d;\n", $1, $2, quote, $5
 +    printf "    capture_constant[%d][%d] = %d;\n", $1, $2, $6 == "-" ? -1 : $6
++    printf "    gate_after[%d][%d] = 1%sb%d;\n", $1, $2, quote, $7
 +  }
 +  pass == 3 { printf "    captured[%d][%d] = dut.\\%s .%s;\n", $1, $2, $3, $4 }
 +  END { print "endtask" }' "$out/elements.tsv" "$out/elements.tsv" "$out/elements.tsv" > "$out/scan_capture.svh"
@@ -85,7 +87,7 @@ index 7e48f88..360701c 100755
  # instead, whose outputs move only after every clock pin behind the zero-delay
  # tree and gates has seen the edge, and the clock gate from tb/models.
  models=$out/cell_models.v
-@@ -75,7 +117,12 @@ cells=$(grep -oE '^ *[A-Za-z0-9]+_ASAP7_75t_(L|SL) ' "$out/kumquat_bsel.v" | sor
+@@ -75,7 +119,12 @@ cells=$(grep -oE '^ *[A-Za-z0-9]+_ASAP7_75t_(L|SL) ' "$out/kumquat_bsel.v" | sor
  for cell in $cells; do
    base=${cell%_ASAP7_75t_*}
    suffix=${cell##*_ASAP7_75t_}
@@ -99,7 +101,7 @@ index 7e48f88..360701c 100755
    awk -v name="${base}_ASAP7_75t_R" '$1 == "module" && $2 == name { keep = 1 } keep { print } keep && /^endmodule/ { keep = 0 }' \
      "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_*.v | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/" > "$out/cell.v"
    [ -s "$out/cell.v" ] || fail "no model of $cell"
-@@ -86,6 +133,7 @@ echo "scan shift: $(grep -c '^module' "$models") cell models in $models"
+@@ -86,6 +135,7 @@ echo "scan shift: $(grep -c '^module' "$models") cell models in $models"
  
  # List the sources
  {
@@ -107,7 +109,7 @@ index 7e48f88..360701c 100755
    echo "$models"
    echo tests/scan/scan_cells.sv
    ls tb/models/*.sv
-@@ -96,7 +144,9 @@ echo "scan shift: $(grep -c '^module' "$models") cell models in $models"
+@@ -96,7 +146,9 @@ echo "scan shift: $(grep -c '^module' "$models") cell models in $models"
  # Simulate in shift mode
  log=$out/simulation.log
  echo "scan shift: simulating, log $log"
@@ -118,7 +120,7 @@ index 7e48f88..360701c 100755
  status=$?
  grep -E '^(scan shift:|ERROR)' "$log"
  echo "scan shift: simulator exit status $status"
-@@ -109,6 +159,21 @@ grep -q '^SCAN PASS$' "$log" || { grep -m 1 'SCAN FAIL' "$log"; failed=1; }
+@@ -109,6 +161,35 @@ grep -q '^SCAN PASS$' "$log" || { grep -m 1 'SCAN FAIL' "$log"; failed=1; }
  passed=$(grep -c 'random bits right' "$log")
  echo "scan shift: $passed of 16 chains shifted every bit right"
  [ "$passed" -eq 16 ] || failed=1
@@ -137,11 +139,25 @@ index 7e48f88..360701c 100755
 +  END { print repeated ? -1 : right + 0 }' "$out/chains.tsv" "$log")
 +echo "scan shift: $unloaded of 16 chains unloaded every captured bit right"
 +[ "$unloaded" -eq 16 ] || failed=1
++
++# Hold every chain to its capture cycle line
++held=$(awk -F'\t' '
++  FNR == NR { if (FNR > 1) traced[$1] = 1; next }
++  /^scan shift: chain +[0-9]+, capture cycle right,/ {
++    split($0, words, /[ ,]+/)
++    chain = words[4]
++    if (chain in seen) { repeated = 1 }
++    seen[chain] = 1
++    if (chain in traced) { right++ }
++  }
++  END { print repeated ? -1 : right + 0 }' "$out/chains.tsv" "$log")
++echo "scan shift: $held of 16 chains showed the capture cycle right at scan_out"
++[ "$held" -eq 16 ] || failed=1
  if [ "$failed" -ne 0 ]; then
    echo "scan shift: FAIL"
    exit 1
 diff --git a/scripts/scan_trace.py b/scripts/scan_trace.py
-index 82fb3d3..a1ca2a1 100644
+index 82fb3d3..cf713b1 100644
 --- a/scripts/scan_trace.py
 +++ b/scripts/scan_trace.py
 @@ -10,6 +10,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
@@ -229,7 +245,7 @@ index 82fb3d3..a1ca2a1 100644
      listed = defaultdict(int)
      for index in range(options.chains):
          chain = chains.get(f"chain{index}")
-@@ -169,36 +183,63 @@ def main():
+@@ -169,36 +183,65 @@ def main():
          inverters = 0
          broken = None
          source = netlist.root(start)
@@ -299,13 +315,15 @@ index 82fb3d3..a1ca2a1 100644
 +            after_gate = segments[position][2]
 +            if flop not in scan_flops and after_gate is not None:
 +                captured = str((after_gate + (out_pin == "QN")) % 2)
-+            elements.append((index, position, flop, out_pin, to_out % 2, captured))
++            behind = last if position == length - 1 else segments[position + 1]
++            gate_after = int(behind[2] is not None)
++            elements.append((index, position, flop, out_pin, to_out % 2, captured, gate_after))
 +            to_out += segments[position][0] + (out_pin == "QN")
 +
      # Every scan flip-flop on exactly one chain
      unlisted = scan_flops - set(listed)
      repeated = [flop for flop, count in listed.items() if count > 1]
-@@ -206,6 +247,14 @@ def main():
+@@ -206,6 +249,14 @@ def main():
          print(f"scan trace: FAIL, {len(unlisted)} scan flip-flops on no chain, {len(repeated)} on more than one")
          faults += 1
  
@@ -320,13 +338,13 @@ index 82fb3d3..a1ca2a1 100644
      # Write the expected lengths and polarities
      with open(options.table, "w") as stream:
          stream.write("chain\tlength\tinverters\tinversion\ttrace\n")
-@@ -214,6 +263,11 @@ def main():
+@@ -214,6 +265,11 @@ def main():
      with open(options.plusargs, "w") as stream:
          for index, length, _, inversion, _ in rows:
              stream.write(f"+length{index}={length} +invert{index}={inversion}\n")
 +    if options.elements:
 +        with open(options.elements, "w") as stream:
-+            stream.write("chain\tposition\tinstance\toutput\tto_scan_out\tcaptured\n")
++            stream.write("chain\tposition\tinstance\toutput\tto_scan_out\tcaptured\tgate_after\n")
 +            for element in sorted(elements):
 +                stream.write("\t".join(str(value) for value in element) + "\n")
      print(f"scan trace: {faults} faults")
@@ -358,10 +376,10 @@ index d3c7c5b..b31f943 100644
 +
 +`undef FLOP
 diff --git a/tests/scan/scan_shift_tb.sv b/tests/scan/scan_shift_tb.sv
-index ead4999..4a8e3a6 100644
+index ead4999..529049a 100644
 --- a/tests/scan/scan_shift_tb.sv
 +++ b/tests/scan/scan_shift_tb.sv
-@@ -23,6 +23,14 @@ module scan_shift_tb;
+@@ -23,6 +23,20 @@ module scan_shift_tb;
    bit invert [CHAINS];
    int longest;
    int failures;
@@ -373,20 +391,26 @@ index ead4999..4a8e3a6 100644
 +  int    capture_constant [CHAINS][];
 +  logic  captured [CHAINS][];
 +  logic  loaded [CHAINS][];
++  bit    gate_after [CHAINS][];
++
++  // scan_out around the capture edge
++  logic  shown_loaded [CHAINS];
++  logic  capture_cycle_out [CHAINS];
++  logic  after_edge_out [CHAINS];
  
    kumquat_bsel dut (
      .clk        (clk),
-@@ -40,6 +48,9 @@ module scan_shift_tb;
+@@ -40,6 +54,9 @@ module scan_shift_tb;
    // Shift clock, 100 MHz
    always #5 clk = ~clk;
  
-+  // Element names, polarities and captured states, written by scripts/scan_shift
++  // Element names, polarities, captured states and gates, written by scripts/scan_shift
 +  `include "scan_capture.svh"
 +
    // Return the next value of a 32-bit xorshift sequence
    function automatic logic [31:0] next_random(logic [31:0] state);
      state ^= state << 13;
-@@ -91,6 +102,10 @@ module scan_shift_tb;
+@@ -91,6 +108,10 @@ module scan_shift_tb;
        longest = (length[chain] > longest) ? length[chain] : longest;
      end
      $display("scan shift: %0d chains, longest %0d flip-flops, scan_en high, rst_n low", CHAINS, longest);
@@ -397,24 +421,37 @@ index ead4999..4a8e3a6 100644
      failures = 0;
  
      // Time one bit through each chain
-@@ -145,6 +160,130 @@ module scan_shift_tb;
+@@ -145,6 +166,183 @@ module scan_shift_tb;
        end
      end
  
 +    // Load a pattern, capture once and read every flip-flop
 +    shift("capture load", 1'b0, longest, sent, seen);
++    for (int chain = 0; chain < CHAINS; chain++) begin
++      shown_loaded[chain] = sent[chain][longest - length[chain]] ^ invert[chain];
++    end
 +    @(negedge clk);
 +    read_captured();
 +    loaded = captured;
 +    scan_en = 1'b0;
 +    $display("scan shift: capture cycle, scan_en low, rst_n %b", rst_n);
++
++    // Sample scan_out in the capture cycle and just after its edge
++    #1;
++    for (int chain = 0; chain < CHAINS; chain++) begin
++      capture_cycle_out[chain] = scan_out[chain];
++    end
 +    @(posedge clk);
++    #1;
++    for (int chain = 0; chain < CHAINS; chain++) begin
++      after_edge_out[chain] = scan_out[chain];
++    end
 +
 +    // Raise scan_en 2 ns after the capture edge
 +    // The first unload bit is then strobed at the next falling edge like every
 +    // later one. Without the register after the gate it is the last scan
 +    // flip-flop's own value, which shows only once scan_en is high.
-+    #2;
++    #1;
 +    read_captured();
 +    scan_en = 1'b1;
 +    shift("capture unload", 1'b0, longest, sent, seen);
@@ -523,6 +560,46 @@ index ead4999..4a8e3a6 100644
 +        end
 +      end
 +      $display("scan shift: capture, %0d ones, %0d zeros, %0d unknown", total_ones, total_zeros, total_unknown);
++    end
++
++    // Check scan_out in the capture cycle and the cycle after it
++    // A gate behind the last element holds scan_out low while scan_en is low.
++    // A register fed through the gate holds its last shifted bit until the
++    // capture edge and then loads 0, which must show both before and after
++    // scan_en rises.
++    for (int chain = 0; chain < CHAINS; chain++) begin
++      int last;
++      string form;
++      logic expected;
++      bit registered;
++      bit right;
++      last = captured[chain].size() - 1;
++      if (last < 0) begin
++        $error("scan shift: chain %0d, capture cycle, no traced elements", chain);
++        failures++;
++        continue;
++      end
++      registered = (capture_constant[chain][last] >= 0);
++      if (gate_after[chain][last]) begin
++        form = "gate last";
++        expected = 1'b0;
++      end else begin
++        form = registered ? "register last" : "flip-flop last";
++        expected = shown_loaded[chain];
++      end
++      right = (capture_cycle_out[chain] === expected);
++      if (registered) begin
++        right &= (after_edge_out[chain] === 1'b0) && (seen[chain][0] === 1'b0);
++      end
++      if (!right) begin
++        $error("scan shift: chain %0d, capture cycle, %s, scan_out %b, then %b with scan_en low and %b at the first strobe, expected %b then %s",
++               chain, form, capture_cycle_out[chain], after_edge_out[chain], seen[chain][0], expected,
++               registered ? "0" : "either");
++        failures++;
++      end else begin
++        $display("scan shift: chain %2d, capture cycle right, %s, scan_out %b%s",
++                 chain, form, capture_cycle_out[chain], registered ? ", then 0 after the edge" : "");
++      end
 +    end
 +
      // Give the verdict

@@ -4,11 +4,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/7_eco.odb
 
-# Time the shift mode against the built tree, from which the port budgets count
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SHIFT_SDC)
+# Time the shift mode against the built tree, with the port budgets of the flow's ECO
+# Hold at scan_en and at the new registers' D pins binds in shift. The inputs
+# start early by the router's extraction loss, as in the flow's ECO.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
+read_port_budgets $::env(ECO_SHIFT_SDC)
 define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -42,7 +43,8 @@ proc eco_net_pins { block } {
   return $pins
 }
 
-# Report slack at the new registers and the scan outputs, and return the worst hold at each D pin
+# Report slack at the new registers and the scan outputs, and return each chain's D hold, D setup,
+# scan_out setup and scan_out hold
 proc eco_report { label } {
   global block chain_count
   set worst {}
@@ -53,7 +55,7 @@ proc eco_report { label } {
     set port [get_ports "scan_out\[$chain\]"]
     puts [format "scan out eco: %s, chain %2d, D setup %8.1f hold %6.1f ps, scan_out setup %8.1f hold %6.1f ps" \
       $label $chain [expr {$setup}] [expr {$hold}] [get_property $port slack_max] [get_property $port slack_min]]
-    dict set worst $chain $hold
+    dict set worst $chain [list $hold $setup [get_property $port slack_max] [get_property $port slack_min]]
   }
   return $worst
 }
@@ -114,13 +116,32 @@ set window_x [expr {$::env(ECO_WINDOW_UM) * $units}]
 set window_y [expr {$::env(ECO_WINDOW_UM) * $units}]
 set x_low 1e12
 set x_high -1e12
+set y_low 1e12
 set y_high -1e12
 dict for {chain entry} $ends {
   lassign [eco_center [[lindex $entry 0] getBBox]] x y
+  if { $y > 2 * $window_y } {
+    error "scan out eco: the port buffer of scan_out\[$chain\] is not at the south edge"
+  }
   set x_low [expr {min($x_low, $x - $window_x)}]
   set x_high [expr {max($x_high, $x + $window_x)}]
+  set y_low [expr {min($y_low, $y - $window_y)}]
   set y_high [expr {max($y_high, $y + $window_y)}]
 }
+proc eco_window_decap { } {
+  global block x_low x_high y_low y_high units
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [regexp {^DECAP} [[$inst getMaster] getName]] && [$box xMax] > $x_low && [$box xMin] < $x_high
+         && [$box yMax] > $y_low && [$box yMin] < $y_high } {
+      set area [expr {$area + [$box getDX] * [$box getDY] / double($units) / $units}]
+    }
+  }
+  return $area
+}
+
+set decap_before [eco_window_decap]
 set removed_fill {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -128,7 +149,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if { [$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMin] < $y_high } {
+  if { [$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high } {
     lappend removed_fill [$inst getName]
     odb::dbInst_destroy $inst
   }
@@ -144,6 +165,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Count the slew and capacitance misses before the change, which it must not add to
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
 
 set before [eco_net_pins $block]
 global_route -start_incremental
@@ -206,6 +231,9 @@ proc eco_route { before } {
   puts "scan out eco: $touched nets to route again"
   detailed_route -output_drc $::env(REPORTS_DIR)/8_scan_out_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  if { [detailed_route_num_drvs] > 0 } {
+    error "scan out eco: [detailed_route_num_drvs] routing violations left"
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/8_scan_out_router.spef
   read_spef $::env(RESULTS_DIR)/8_scan_out_router.spef
@@ -229,7 +257,8 @@ foreach inst [$block getInsts] {
 for {set round 1} {$round <= 3} {incr round} {
   set short {}
   set needed {}
-  dict for {chain slack} $hold {
+  dict for {chain slacks} $hold {
+    set slack [lindex $slacks 0]
     if { $slack < $target } {
       lappend short $chain
       dict set needed $chain [expr {int(ceil(($target - $slack) / $::env(ECO_HOLD_STEP_PS)))}]
@@ -280,12 +309,30 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/scan_out_antennas.log
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Fail where a register is still short of hold or a scan output of setup
-dict for {chain slack} $hold {
-  if { $slack < 0 } {
-    error "scan out eco: hold at scan_out_register_$chain is $slack ps"
+# Fail on a negative slack at a new register or a scan output, or on a new slew or capacitance miss
+dict for {chain slacks} $hold {
+  foreach slack $slacks check {{D hold} {D setup} {scan_out setup} {scan_out hold}} {
+    if { $slack < 0 } {
+      error "scan out eco: chain $chain, $check slack $slack ps"
+    }
+  }
+  if { [lindex $slacks 0] < $target } {
+    puts "scan out eco: chain $chain keeps [lindex $slacks 0] ps of hold at D, under the target after three rounds"
   }
 }
+set slew_after [sta::max_slew_violation_count]
+set capacitance_after [sta::max_capacitance_violation_count]
+puts "scan out eco: slew misses $slew_before before, $slew_after after; capacitance misses $capacitance_before before, $capacitance_after after"
+if { $slew_after > $slew_before || $capacitance_after > $capacitance_before } {
+  error "scan out eco: the change added slew or capacitance misses"
+}
+puts [format "scan out eco: decap in the window %.2f um2 before, %.2f um2 after" $decap_before [eco_window_decap]]
+
+# Write the hold at FF of the ports and of the ends near a miss, which the hold drift compares with sign-off
+# The ports are read in the flow's functional constraints, as the flow's ECO reads them.
+read_port_budgets $::env(REPAIR_SDC_FILE)
+write_port_hold scan_out
+write_hold_endpoints scan_out
 
 # Extend each chain by its register in the scan definition
 set source [open $::env(RESULTS_DIR)/scan_chains.def]

@@ -52,7 +52,7 @@ HOLD_PATHS_SIGNOFF ?= func=$(SIGNOFF_OUT)/timing/func/FF/sta.tsv shift=$(SIGNOFF
 HOLD_PATHS_OUT = $(PROJECT_ROOT)/build/hold_paths/$(CENSUS_NAME)
 HOLD_PATHS_THREADS := 4
 hold_paths_run = $(FLOW_TOOL_ENV) HOLD_PATHS_DB=$(HOLD_PATHS_DB) HOLD_PATHS_CENSUS=$(CENSUS_OUT) FLOW_HOME=$(FLOW_HOME) \
-    THREADS=$(HOLD_PATHS_THREADS) tools/router.sh scripts/hold_paths/hold_paths.tcl
+    THREADS=$(HOLD_PATHS_THREADS) tools/router.sh $(CHECK_ROOT)/scripts/hold_paths/hold_paths.tcl
 
 hold-paths: hold-census
 	@mkdir -p $(HOLD_PATHS_OUT)

@@ -18,11 +18,15 @@ sdc = ["build/eco/tree/constraints/shift.sdc"]
 [frozen]
 start = "build/flow/results/asap7/kumquat_bsel/base/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["scan_out_register_*"]
+except = [
+    "scan_out_register_0", "scan_out_register_1", "scan_out_register_2", "scan_out_register_3", "scan_out_register_4", "scan_out_register_5", "scan_out_register_6", "scan_out_register_7",
+    "scan_out_register_8", "scan_out_register_9", "scan_out_register_10", "scan_out_register_11", "scan_out_register_12", "scan_out_register_13", "scan_out_register_14", "scan_out_register_15",
+]
 reason = "the ECO adds a register in front of each scan output buffer, hung on the nearest leaf of the ungated tree, so the tree gains 16 sinks"
 
-# What the change needs: 16 registers and at most one delay cell each, no start
-# cell moved, resized or removed, and the wires of the D, Q and clock leaf nets
+# What the change needs: 16 registers and up to as many delay cells for their
+# hold, no start cell moved, resized or removed, and the wires of the D, Q and
+# clock leaf nets and of the delay cells
 [[goal]]
 figure = "cells_added"
 max = 32
