@@ -372,7 +372,8 @@ views: $(FINAL_GDS) $(FINAL_SPEF)
 
 # Manifest check against a sign-off report that names another DEF, which must fail
 views-manifest-case: views
-	@sed -f tests/cases/views/other_def.sed $(VIEWS_REPORT) > $(VIEWS_LOG_DIR)/case_report.json
+	@sed -f $(CHECK_ROOT)/tests/cases/views/other_def.sed $(VIEWS_REPORT) > $(VIEWS_LOG_DIR)/case_report.json
+	@if cmp -s $(VIEWS_REPORT) $(VIEWS_LOG_DIR)/case_report.json; then echo "views manifest case: the edit changed nothing"; exit 1; fi
 	@if python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
 	    --def $(FINAL_DEF) --gds $(FINAL_GDS) --report $(VIEWS_LOG_DIR)/case_report.json --commit case \
 	    --out $(VIEWS_LOG_DIR)/case_manifest.tsv > $(VIEWS_LOG_DIR)/case.log 2>&1; then \
