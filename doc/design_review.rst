@@ -582,19 +582,23 @@ clock, ``rst_n`` in ``shift`` and the derates sound.
        feed-through has -27 ps before any gate delay. Under the two-cycle
        exception the captured value of each chain's last flip-flop, present
        only in the first shift cycle, is never timed: 16 flip-flops a copy.
-     - The specification's shift budget of half the period on every port
-       leaves no shorter window for ``scan_en``. The interface and the notes
-       state the loss and how a top can time the path through the model's
-       arc or hold ``clk`` for one period. Stays open.
-     - interface; integration notes; open in the README
+     - The cause was the gate, not the budget: ``scan_out`` was the chain's
+       last flip-flop gated by ``scan_en``, a path from one port to another.
+       The scan output ECO puts a register behind each gate, so ``scan_out``
+       starts at a register, the shift constraints drop the exception, and
+       the last flip-flop's captured value comes out in the second unload
+       cycle, timed. Closed in release 1.6.
+     - ECO sign-off (``shift`` at SS, TT and FF); ``make scan-out-slack``;
+       scan capture simulation; ``runs/scan-out-eco.rst``
    * - SC-2
      - low
      - The shift model carries ``scan_en`` to ``scan_out`` as a plain arc
        while the exception stays in the block's constraints, so a top could
        read a false miss or drop the hold check.
-     - The notes give the two commands that a top keeping the block's
-       budgets applies to the arc.
-     - integration notes
+     - The ECO's shift models have no arc from ``scan_en`` to ``scan_out``,
+       and the notes no longer give the top an exception. Closed in
+       release 1.6.
+     - model agreement in ``shift``; strip and harness feed-through cases
    * - SC-3
      - medium
      - Sign-off checks ``scan_out`` against E, where the chip captures at L,
@@ -611,3 +615,118 @@ clock, ``rst_n`` in ``shift`` and the derates sound.
        not so for the paths that ``scan_en`` launches.
      - Both corrected.
      - design plan; integration notes
+
+Scan output ECO review
+----------------------
+
+The scan output ECO of release 1.6 was reviewed by a reviewer who got only
+the interface's and the integration notes' Scan sections, the ECO script and
+its settings, the ``[frozen]`` table and goals, the patched shift
+constraints, the functional constraints and the scan definition, and who
+hunted for a path that the ECO leaves untimed, a mode change whose first cycle
+no check covers, or a frozen item that moved. Rows SO-1 to SO-11 are its
+findings. It found the chain lengths, the register's place and polarity, the
+absence of any path from an input to ``scan_out`` without a register, the
+order of the captured values, the ungated clock of the registers and the
+functional case analysis sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SO-1
+     - medium
+     - The ECO stage failed only on negative hold at the registers' D pins.
+       A negative slack at ``scan_out``, a setup miss at D, a new slew or
+       capacitance miss or a routing violation would have passed it.
+     - The stage fails on any of these, counting slew and capacitance misses
+       before and after the change, and reports a register left under its
+       hold target.
+     - ECO stage log; ECO sign-off
+   * - SO-2
+     - medium
+     - The ECO times ``shift`` only, and the layout flow's own functional
+       constraints leave ``scan_out`` untimed for setup, so nothing in the
+       layout steps times the registers' ``func`` path to ``scan_out``.
+     - Sign-off times it in ``func`` at the 497 ps budget, and ``make
+       scan-out-slack`` reports it at every corner (+241.6 ps setup at SS in
+       the first ECO sign-off). The flow's constraints are release 1.5's and
+       are not run again.
+     - ECO sign-off; ``make scan-out-slack``
+   * - SO-3
+     - medium
+     - The registers load clock leaves whose wires are routed again, which
+       moves the arrival of those leaves' other sinks, and the reference
+       register that the port budgets count from is chosen again among
+       7,485 registers. The frozen clock-tree check sees neither.
+     - Sign-off times every path of both modes at every corner on the ECO's
+       layout, and the clock report measures insertion and skew with the new
+       registers. The notes give the reference arrival that the ECO's views
+       state.
+     - ECO sign-off; clock report; views latency check
+   * - SO-4
+     - medium
+     - The ECO reads its own shift constraints with both corners loaded and
+       before parasitics, so its reference register and slacks may differ
+       from sign-off's.
+     - The ECO reads the patched copy that sign-off reads. Its figures steer
+       the hold repair only, and sign-off judges the result.
+     - ECO sign-off
+   * - SO-5
+     - medium
+     - The interface left ``scan_out`` unspecified up to cycle *s* + 1 after a
+       shift, against the register's behaviour: cycle *s* shows the last
+       shifted value and cycle *s* + 1 is low.
+     - The interface states both, and leaves only ``chain_out`` and
+       ``result_out`` unspecified.
+     - scan capture simulation (capture cycle and the cycle after it)
+   * - SO-6
+     - low
+     - The register has no reset, so ``scan_out`` is unknown after power-up
+       until the first clock edge, and holds its value while ``clk`` is
+       stopped.
+     - Stated in the interface. A reset is not needed, because the first
+       edge with ``scan_en`` low clears it.
+     - four-state check on the ECO's netlist
+   * - SO-7
+     - low
+     - The scan definition gives no inversion, and the texts did not give
+       each chain's length and inversion.
+     - The integration notes list every chain's length and inversion.
+     - scan shift simulation (walking one)
+   * - SO-8
+     - medium
+     - The Scan section's budgets count from E and L, whose values it did
+       not give, and gave no ``scan_out`` window.
+     - The reference arrival table gives E and L of the ECO's layout, and
+       the margins table gives ``scan_out``'s hold in both modes.
+     - views latency check; strip
+   * - SO-9
+     - medium
+     - The fill window had no lower bound, and the frozen check does not
+       count fill, so decap taken out would go unseen.
+     - The window is bounded in both directions, the stage stops if a port
+       buffer is not at the south edge, and it reports the decap area in the
+       window before and after.
+     - ECO stage log
+   * - SO-10
+     - low
+     - ``[frozen]`` excepted ``scan_out_register_*``, which would let a
+       seventeenth register pass, and the goal comment claimed one delay
+       cell a register, which the stage does not enforce.
+     - The exception names the sixteen registers, and the goal comment
+       states the bound that ``cells_added`` holds.
+     - ECO sign-off (frozen, goals)
+   * - SO-11
+     - low
+     - The notes counted ``scan_en``'s loads as 7,469 and said the ``func``
+       models have no arc to ``scan_en`` only.
+     - Corrected: the 16 gates in front of the registers are listed, and the
+       ``func`` models have no arc from ``scan_in`` either.
+     - integration notes
+

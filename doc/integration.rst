@@ -8,8 +8,12 @@ cycle, is in *Kumquat-BSEL interface*.
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-``build/views``.
+The hand-off views are written from the database of the scan output ECO,
+``8_scan_out.odb``, which ``make`` builds on release 1.5's final database, and
+they are judged by the ECO's sign-off configuration,
+``signoff/kumquat_bsel_eco.toml``. ``make signoff`` writes them into
+``build/views``. Release 1.5's own database keeps its sign-off but is not
+handed off.
 
 ================================= =================================================
 File                              Contents
@@ -26,7 +30,7 @@ File                              Contents
 ``kumquat_bsel_shift.sdc``        constraints of the scan shift mode
 ``kumquat_bsel_pins.tsv``         pin order: edge, layer and offset of every pin
 ``kumquat_bsel.gds``              layout
-``kumquat_bsel_scan_chains.def``  scan definition, each chain's flip-flops in order
+``kumquat_bsel_scan_chains.def``  scan definition, each chain's elements in order
 ``kumquat_bsel_manifest.tsv``     size and SHA-256 of every other file
 ================================= =================================================
 
@@ -93,18 +97,18 @@ the 0.95 and the 1.05 derates on the clock path from the ``clk`` pin, each
 with its own propagated transitions. The timing model of each corner states
 them as the minimum and maximum clock tree path of ``clk``, at zero input
 slew; the model's arcs are tables indexed by the transition at ``clk``, so a
-slower chip clock moves them as the tables say. On the release layout they
+slower chip clock moves them as the tables say. On the scan output ECO's layout they
 are:
 
 ====== ======== ======== ===================================================
 Corner E (ps)   L (ps)   Register
 ====== ======== ======== ===================================================
-SS     227.15   266.99   ``u_correlation.power_lane[1].u_lane.high_product[0][7]``
-TT     176.16   205.81   ``u_correlation.power_lane[1].u_lane.high_product[0][0]``
-FF     147.28   171.54   ``u_transform.beam_real[2][8]``
+SS     228.32   265.88   ``u_chain.chain_out[11]``
+TT     176.14   205.87   ``u_transform.beam_imag[14][19]``
+FF     147.40   171.45   ``u_correlation.u_search.lower_score[17]``
 ====== ======== ======== ===================================================
 
-L - E is 39.8 ps at SS and 24.3 ps at FF, about 15 % of the arrival and so
+L - E is 37.6 ps at SS and 24.1 ps at FF, about 15 % of the arrival and so
 wider than the 10 % that the derates alone give. The cells' Liberty gives
 every input pin a capacitance range, about 17 % wide on the clock buffers,
 and the early arrival loads each clock net with its low end and the late one
@@ -164,40 +168,41 @@ clock arrival at the two ``clk`` pins its hold slack is about the output's
 slack in sign-off plus the input's slack in sign-off plus 8 ps, because the
 seam counts the uncertainty once where the two ports count it twice. The sum
 is not exact: sign-off times each port with the constraints' driving cell and
-load, and the seam with the neighbour's own pin. On the release layout the
+load, and the seam with the neighbour's own pin. On release 1.5's layout the
 sum gives 67.2 ps at FF and the harness reads 62.6 ps, about 5 ps less, from
 those port conditions. What a copy's outputs guarantee is therefore more
 than what the next copy's inputs assume, in either mode and at every corner,
 by the seam's figure. In ``shift`` the hold checks of paths that registers launch are those of
 ``func``, because hold does not depend on the period. The paths that
 ``scan_en`` launches (to the scan multiplexers, the clock gates' test enables
-and ``scan_out``), ``scan_in`` and ``scan_out`` are constant in ``func`` and
-are timed at the shift budgets of *Scan* alone. The ``shift`` models give
-their arcs.
+and the ``scan_out`` registers) and those from ``scan_in`` are constant in
+``func`` and are timed at the shift budgets of *Scan* alone. The ``shift``
+models give their arcs. ``scan_out`` is timed from its registers in both
+modes.
 
 The block keeps these margins at FF, in ps of slack beyond the uncertainty:
 
 ============================ ====== ===== ====================================
 Path                         Target Kept  How
 ============================ ====== ===== ====================================
-input port, sign-off         6      13.3  the ECO repairs the inputs to 14 ps
+input port, sign-off         6      13.4  the ECO repairs the inputs to 14 ps
                                           and the hold trim keeps 14 ps, both
                                           on sign-off's extraction
-output port, sign-off        6      46.0  the ECO repairs the outputs to 20 ps
+output port, sign-off        6      45.8  the ECO repairs the outputs to 20 ps
                                           (its 3 ps margin plus 17 ps) and the
                                           hold trim keeps 17 ps
-output port, strip           6      21.9  as for sign-off, less L - E
-input port of copy 0, strip  6      13.7  as for sign-off
+output port, strip           6      22.0  as for sign-off, less L - E
+input port of copy 0, strip  6      13.8  as for sign-off
 abutted seam, harness        6      62.6  both sides plus 8 ps, less the port
                                           conditions
-``scan_en``, strip, shift    0      20.6  the repairs time ``scan_en`` with
+``scan_en``, strip, shift    0      20.8  the repairs time ``scan_en`` with
                                           the other inputs
-``scan_out``, strip, shift   0      37.1  as the other outputs, in ``shift``
-feed-through, strip, shift   0      111.2 ``scan_en`` through the gate to
-                                          ``scan_out``
+``scan_out``, sign-off       0      52.9  from its register, in both modes
+``scan_out``, strip          0      29.1  as for sign-off, less L - E, in both
+                                          modes
 ============================ ====== ===== ====================================
 
-At SS every port of the strip keeps more than 38 ps, in both modes. The strip and the
+At SS every port of the strip keeps more than 40 ps, in both modes. The strip and the
 harness are run on every sign-off (see *Building the strip*).
 
 Power
@@ -219,15 +224,29 @@ again with your feed points.
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, of 466 or 467
-flip-flops each, shifted at 100 MHz with ``scan_en`` high. Each scan
-flip-flop has an inverting output, so a chain of odd length inverts. The scan
-definition (``kumquat_bsel_scan_chains.def``) gives each chain's order.
-``scan_out[i]`` is the last flip-flop of chain i gated by ``scan_en``, so it
-stays low while ``scan_en`` is low.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted at
+100 MHz with ``scan_en`` high. Each chain holds 466 or 467 scan flip-flops and
+ends in a register that drives ``scan_out[i]``, so it is 467 or 468 elements
+long. Each scan flip-flop has an inverting output, and the register does not
+invert, so a bit shifted in at ``scan_in[i]`` comes out inverted when the
+chain holds an odd number of scan flip-flops:
 
-``scan_en`` drives the scan multiplexer of every flip-flop (7,469 loads) and
-the test enable of the 17 clock gates. In ``shift`` it is timed as an input
+============================ ============= ========== ==========
+Chains                       Scan flops    Length     Inverts
+============================ ============= ========== ==========
+3, 10, 11                    466           467        no
+every other chain            467           468        yes
+============================ ============= ========== ==========
+
+The scan definition (``kumquat_bsel_scan_chains.def``) gives each chain's
+order, the register last with its D and Q pins. A captured value comes out
+inverted once for each scan flip-flop that follows it on the chain. The register loads 0
+in every cycle with ``scan_en`` low, so ``scan_out`` is low in functional mode
+and in the first unload cycle after a capture.
+
+``scan_en`` drives the scan multiplexer of every scan flip-flop (7,469
+loads), the test enable of the 17 clock gates and the 16 gates in front of the
+``scan_out`` registers. In ``shift`` it is timed as an input
 with the budget of every other input, so the block supports a protocol that
 captures at the shift clock, with ``clk`` running at 100 MHz through every
 change of ``scan_en``:
@@ -246,33 +265,20 @@ them are all timed at the 10 ns period. The capture cycle's functional paths
 are therefore timed at the shift clock too. At-speed capture at 904.2 ps is
 not a mode of the block.
 
-The path from ``scan_en`` through the gate to ``scan_out`` has no time under
-these budgets, since both ends take half the period. It is timed with two
-shift cycles, because *Kumquat-BSEL interface* (section Scan) leaves
-``scan_out`` free from the first cycle with ``scan_en`` high and needs it low
-only from the second cycle after ``scan_en`` falls. Note that the captured
-value of each chain's last flip-flop reaches ``scan_out`` only in the first
-shift cycle, through this path. To observe those 16 flip-flops, time
-``scan_en`` to ``scan_out`` at the top through the shift model's arc, with
-your own budgets at both ends, or hold ``clk`` for one period after
-``scan_en`` rises. Otherwise your test program must treat them as
-unobserved in capture. A top that keeps the block's budgets must give the
-model's arc the same exception as the block::
-
-    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
-    set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
-
-The block's sign-off checks ``scan_out`` against E, as every output, and the
-strip checks it against L in ``shift``, both from its last flip-flop and from
-``scan_en`` (see the margins table in *Hold budget at the abutment*).
+``scan_out`` is timed in one shift cycle from its register, with no
+exception, and nothing reaches it from an input without a register between.
+A top needs no exception for the test network. The block's sign-off checks
+``scan_out`` against E, as every output, and the strip checks it against L in
+both modes (see the margins table in *Hold budget at the abutment*).
 
 Reset in ``shift`` is timed like any other input, and the reset that ends a
 shift follows *Kumquat-BSEL interface* (section Scan).
 
 Use the ``shift`` models (``kumquat_bsel_shift_SS.lib`` and so on) to time
 the test network and the ``func`` models for everything else. The ``func``
-models hold ``scan_en`` at 0, so they have no arc to ``scan_en`` or
-``scan_out``.
+models hold ``scan_en`` at 0, so they have no arc to ``scan_en`` or from
+``scan_in``. Their ``scan_out`` arcs start at ``clk``, at the 497 ps budget
+of ``func``.
 
 Reset
 -----
@@ -350,11 +356,12 @@ Layer numbers are taken from the PDK's KLayout technology when the check runs.
 Note that the block's GDS holds its pins on datatype 251, as that layer map
 says, and nothing on datatype 16.
 
-``make strip-cases`` runs the checks on five deliberate faults, and fails if
+``make strip-cases`` runs the checks on six deliberate faults, and fails if
 any of them passes: ``chain_out[0]`` moved one M4 track, a VDD strap drawn to
 the east edge, copy 1 placed one site east, a block outline one site
-wider, and the chain inputs' minimum delay moved 17 ps earlier, which leaves
-their hold at FF positive but under the 6 ps bar. The faults are made from the views when the target runs.
+wider, the chain inputs' minimum delay moved 17 ps earlier, which leaves
+their hold at FF positive but under the 6 ps bar, and an arc from ``scan_en``
+to ``scan_out[5]`` added to the shift model. The faults are made from the views when the target runs.
 
 Strip timing
 ~~~~~~~~~~~~
@@ -370,13 +377,13 @@ latency inside the copy. The strip's port budgets are therefore shifted by
 the reference arrival that the model gives its ``clk`` pin, E on the early
 side of a check and L on the late side (see *Reference arrival*).
 
-In ``func`` a corner has 3,033 paths: 3 x (528 + 65) across the seams, the
-593 inputs of copy 0, the 593 outputs of copy 3, ``rst_n`` into each copy and
-the 64 scan inputs. ``scan_en`` is held low, ``scan_out`` is constant, so the
-``func`` model has no arc to it, and ``inst_id`` is tied. In ``shift`` the
-strip also times ``scan_en`` into each copy, the 64 ``scan_out`` bits from
-their last flip-flops and the path from ``scan_en`` through each copy's gate
-to ``scan_out``, over two shift cycles as in the block's constraints. A path
+In ``func`` a corner has 3,097 paths: 3 x (528 + 65) across the seams, the
+593 inputs of copy 0, the 593 outputs of copy 3, ``rst_n`` into each copy,
+the 64 scan inputs and the 64 ``scan_out`` bits from their registers at the
+497 ps budget. ``scan_en`` is held low and ``inst_id`` is tied. In ``shift``
+a corner has 3,101 paths: the strip also times ``scan_en`` into each copy and
+``scan_out`` in one shift cycle. A path from any input port to ``scan_out``
+without a register between fails in either mode, whatever its slack. A path
 fails on negative slack, and an interface path (seam, chain or result port)
 also fails under 6 ps of hold slack at FF in ``func``. Every path is listed in
 ``interface_paths_func.tsv`` and ``interface_paths_shift.tsv``, and

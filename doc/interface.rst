@@ -336,18 +336,23 @@ a report arriving at a full queue   the report is dropped, and the next
 Scan
 ----
 
-In functional mode ``scan_en`` is low, and ``scan_out`` is held low. With
-``scan_en`` high, every flip-flop
-shifts from ``scan_in[i]`` to ``scan_out[i]`` along sixteen chains. The chains are
-stitched during layout. The scan flip-flops have an inverting output, so a
+In functional mode ``scan_en`` is low, and ``scan_out`` is low in every cycle
+that follows a clock edge with ``scan_en`` low. The register that drives it
+has no reset, so after power-up ``scan_out`` is unknown until the first clock
+edge, and with ``clk`` stopped it holds its last value. With ``scan_en`` high, every flip-flop
+shifts from ``scan_in[i]`` to ``scan_out[i]`` along sixteen chains. The chains
+are stitched during layout. The scan flip-flops have an inverting output, so a
 chain may invert, and the scan definition written with the netlist gives each
 chain's order and inversion.
 
-``scan_out[i]`` is the last flip-flop of chain i gated by ``scan_en``. In the
-first cycle with ``scan_en`` high it carries the value that this flip-flop
-captured, but the block's shift constraints give the path from ``scan_en``
-two cycles, so that value is timed only where the top times the path itself
-(*Kumquat-BSEL integration notes*, section Scan).
+Each ``scan_out[i]`` is driven by a register, the last element of chain i,
+which follows the chain's last scan flip-flop through a gate that passes it
+only while ``scan_en`` is high. The register shifts with the chain. In a cycle
+with ``scan_en`` low it loads 0, so a capture cycle loads it with 0. After a
+capture the first cycle with ``scan_en`` high presents that 0 at
+``scan_out[i]``, and the captured values of the chain's scan flip-flops follow
+in chain order, the last one first. No path runs from an input to
+``scan_out`` without a register between.
 
 Shift leaves every flip-flop with whatever was shifted in, and the macros may
 be written with any data while it runs, so the copy must be reset on the way
@@ -356,11 +361,14 @@ shift. ``rst_n`` must be low in cycle *s*, and may be low for any number of
 cycles before and after it. With ``rst_n`` low from cycle *s* (or earlier) to
 cycle *b*:
 
-* From the first cycle with ``scan_en`` high, ``chain_out`` and ``scan_out``
-  are not specified up to cycle *s* + 1, and ``result_out`` up to cycle
-  *s* + 2, because a report entry that shift left behind may be placed into the
-  slot presented in cycle *s*. Beats presented up to cycle *s* − 1 and slots
+* From the first cycle with ``scan_en`` high, ``chain_out`` is not specified
+  up to cycle *s* + 1, and ``result_out`` up to cycle *s* + 2, because a
+  report entry that shift left behind may be placed into the slot presented
+  in cycle *s*. Beats presented up to cycle *s* − 1 and slots
   presented up to cycle *s* are lost to the chains.
+* ``scan_out`` shows the chain while ``scan_en`` is high. In cycle *s* it
+  still shows the register's last shifted value, and from cycle *s* + 1 it
+  is low.
 * From cycle *s* + 2, ``chain_out`` passes ``chain_in`` as in section
   Repeaters, and from cycle *s* + 3 so does ``result_out``. The copy is in reset
   from cycle *s* + 2 to cycle *b* + 2 and behaves from then on as after any

@@ -733,17 +733,20 @@ In ``shift`` the clock is 10 ns (100 MHz) and every port has half the period
 outside the block. ``scan_en`` is held low by case analysis in ``func``. In
 ``shift`` it is timed as an input with that budget, so its paths to the scan
 multiplexers and clock gates and the capture cycles are timed at the shift
-clock. ``scan_out`` is each chain's last flip-flop gated by ``scan_en``, a
-feed-through that half the period at both ends leaves no time for, so it is
-timed over two shift cycles (see *Kumquat-BSEL integration notes*, section
-Scan).
+clock. Each ``scan_out`` is driven from a register at the end of its chain,
+so it is timed in one shift cycle, as every other output, with no exception.
+Release 1.5 drove it from the chain's last flip-flop through the ``scan_en``
+gate, a path from one port to another that half the period at both ends left
+no time for. The gate was the cause, and the scan output ECO put the register
+behind it (see *Kumquat-BSEL integration notes*, section Scan).
 
 
 Scan
 ----
 
-The 7,469 flip-flops are scanned in 16 chains of 466 or 467, so one load
-takes 467 shift cycles (4.67 us). The kit's scan flip-flop has only an
+The 7,469 flip-flops are scanned in 16 chains of 466 or 467, and each chain
+ends in the register that drives its ``scan_out``, so one load takes 468 shift
+cycles (4.68 us). The kit's scan flip-flop has only an
 inverted output, so every flop in a chain inverts and a chain inverts as often as
 it is long. The hand-off states each chain's order and inversion. Chains are
 stitched by location after the first global placement, and stitched again
@@ -753,7 +756,8 @@ scan input. The second stitch walks the tree depth first, prefers a next leaf
 clocked no later, cuts the walk into chains of 466 or 467 flip-flops, and keeps
 the reset and strap registers off the chain ends. Each database is checked
 against its own order: ``3_place_scan_chains.def`` for the placement and
-``scan_chains.def`` from the clock tree on, which the hand-off carries. A shift
+``scan_chains.def`` from the clock tree on, and ``8_scan_out_scan_chains.def``,
+which adds the registers, for the ECO's database, which the hand-off carries. A shift
 simulation through every chain checks the stitching.
 
 

@@ -48,3 +48,5 @@ scan-enable-first,sign-off timing alone on release 1.4's layout with scan_en fre
 eco-signoff-extraction,whole sign-off with --record (SIGNOFF PASS),46.5,0.0,5.1,0,0,6214,39219,hold-extraction.rst
 record-1.5,whole sign-off with --record (SIGNOFF PASS),45.2,0.0,5.1,0,0,6194,38979,release-1.5.rst
 release-1.5,whole sign-off with the release bars (SIGNOFF PASS),45.2,0.0,5.1,0,0,6194,38979,release-1.5.rst
+scan-out-eco-first,whole sign-off of the scan output ECO before its record (SIGNOFF FAIL: record only),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
+scan-out-eco-record,whole sign-off of release 1.5 and the scan output ECO with --record (SIGNOFF PASS both),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
