@@ -77,31 +77,28 @@ ECO_CHECKS = $(SIGNOFF_CHECKS) scan-capture-case scan-capture-cycle-case scan-en
 eco-signoff: scan-out-eco
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS)
 
-# Scan shift and capture on a scan definition that leaves out chain 5's new register, which must fail
-scan-capture-case: scan-out-eco eco-tree
+# Run the ECO's scan shift and capture on a case, which must fail on the given line
+# The arguments are the case's name, its edits, the line and what the case holds.
+define scan_capture_case
 	@mkdir -p $(PROJECT_ROOT)/build/scan_shift
-	@if $(ECO_TREE)/scripts/scan_shift --layout $(ECO_DB) --scan-def $(ECO_SCAN_DEF) \
-	    --edit-scan-def tests/cases/eco/scan_def_without_register.sed --out $(PROJECT_ROOT)/build/scan_shift/case_without_register \
-	    > $(PROJECT_ROOT)/build/scan_shift/case_without_register.log 2>&1; then \
-	    echo "scan capture passed a chain without its scan_out register, which it must not"; exit 1; fi
-	@grep -q "chain 5, capture, 0 elements traced" $(PROJECT_ROOT)/build/scan_shift/case_without_register.log || \
-	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_without_register.log; exit 1; }
-	@grep -E "FAIL|ERROR" $(PROJECT_ROOT)/build/scan_shift/case_without_register.log | cut -c 1-140 | sed 's/^/  /'
-	@echo "scan capture failed a chain without its scan_out register, as it must"
+	@if $(ECO_TREE)/scripts/scan_shift --layout $(ECO_DB) --scan-def $(ECO_SCAN_DEF) $(2) \
+	    --out $(PROJECT_ROOT)/build/scan_shift/case_$(1) > $(PROJECT_ROOT)/build/scan_shift/case_$(1).log 2>&1; then \
+	    echo "scan capture passed $(4), which it must not"; exit 1; fi
+	@grep -q "$(3)" $(PROJECT_ROOT)/build/scan_shift/case_$(1).log || \
+	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_$(1).log; exit 1; }
+	@grep -E "$(3)|FAIL" $(PROJECT_ROOT)/build/scan_shift/case_$(1).log | cut -c 1-160 | sed 's/^/  /'
+	@echo "scan capture failed $(4), as it must"
+endef
 
-# Scan shift and capture with chain 5's register made inverting, so that scan_out shows 1 after a
-# capture cycle, which must fail
+# A scan definition that leaves out chain 5's new register
+scan-capture-case: scan-out-eco eco-tree
+	$(call scan_capture_case,without_register,--edit-scan-def tests/cases/eco/scan_def_without_register.sed,\
+	    chain 5. capture. 0 elements traced,a chain without its scan_out register)
+
+# Chain 5's register made inverting, so that scan_out shows 1 after a capture cycle
 scan-capture-cycle-case: scan-out-eco eco-tree
-	@mkdir -p $(PROJECT_ROOT)/build/scan_shift
-	@if $(ECO_TREE)/scripts/scan_shift --layout $(ECO_DB) --scan-def $(ECO_SCAN_DEF) \
-	    --edit tests/cases/eco/inverting_register_5.v.sed --edit-scan-def tests/cases/eco/inverting_register_5.def.sed \
-	    --out $(PROJECT_ROOT)/build/scan_shift/case_inverting_register \
-	    > $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log 2>&1; then \
-	    echo "scan capture passed an inverting scan_out register, which it must not"; exit 1; fi
-	@grep -q "chain 5, capture cycle, register last" $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log || \
-	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log; exit 1; }
-	@grep -E "capture cycle, register last|FAIL" $(PROJECT_ROOT)/build/scan_shift/case_inverting_register.log | cut -c 1-160 | sed 's/^/  /'
-	@echo "scan capture failed an inverting scan_out register, as it must"
+	$(call scan_capture_case,inverting_register,--edit tests/cases/eco/inverting_register_5.v.sed \
+	    --edit-scan-def tests/cases/eco/inverting_register_5.def.sed,capture cycle. register last,an inverting scan_out register)
 
 # Scan enable paths on release 1.5's layout, whose scan_en still reaches scan_out through the gate, which must fail
 RELEASE_DB := $(RESULTS)/7_eco.odb
