@@ -49,4 +49,6 @@ eco-signoff-extraction,whole sign-off with --record (SIGNOFF PASS),46.5,0.0,5.1,
 record-1.5,whole sign-off with --record (SIGNOFF PASS),45.2,0.0,5.1,0,0,6194,38979,release-1.5.rst
 release-1.5,whole sign-off with the release bars (SIGNOFF PASS),45.2,0.0,5.1,0,0,6194,38979,release-1.5.rst
 scan-out-eco-first,whole sign-off of the scan output ECO before its record (SIGNOFF FAIL: record only),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
+scan-out-eco-record-spoiled,whole sign-off of release 1.5 and the ECO with --record; the ECO rebuilt during the run (SIGNOFF PASS both; own checks failed: views manifest; floorplan; hold paths; hold drift),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
 scan-out-eco-record,whole sign-off of release 1.5 and the scan output ECO with --record (SIGNOFF PASS both),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
+release-1.6,whole sign-off of release 1.5 and the scan output ECO with the release bars (SIGNOFF PASS both),45.2,0.0,5.1,0,0,6200,38997,release-1.6.rst

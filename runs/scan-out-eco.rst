@@ -82,9 +82,12 @@ worst hold from ``scan_en`` at a register is at chain 3, 30.3 ps here.
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` on ``325393a`` with ``a245632``'s
-views case (the record run) rebuilt release 1.5, applied the ECO and ran both
-configurations::
+``make signoff SIGNOFF_ARGS=--record`` on ``325393a`` (the record run)
+rebuilt release 1.5, applied the ECO and ran both configurations. Of the own
+checks only the views manifest case failed, because it still edited release
+1.5's DEF entry of the sign-off report and so changed nothing; ``a245632``
+patches it for the ECO and makes it fail when its edit changes nothing, and
+it then failed as it must::
 
     SIGNOFF PASS kumquat_bsel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kumquat_bsel_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -99,6 +102,14 @@ The ECO's ``[frozen]`` check against release 1.5's final DEF::
     pass clock_tree: 0 changes
     note: clock_tree: frozen.except allows 16 changes
     figures: cells_added=18 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=37
+
+Two earlier runs did not count. The first whole sign-off of the ECO, before
+its record existed, failed only the record check. A first record run was
+spoiled because the ECO stage's script changed while it ran, so make built
+the ECO again after sign-off had judged it and the views found a GDS that
+sign-off had not judged; its floorplan check, hold path reading and hold
+drift also failed on the ECO's layout, which led to the patched floorplan
+check and hold path reading and to the ECO writing its own port hold.
 
 Every goal held: 18 cells added (16 registers and 2 delay cells, at most 32),
 none removed, resized or moved, and 37 nets routed again (at most 64). The
