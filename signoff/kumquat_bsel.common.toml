@@ -1,5 +1,5 @@
 # Shared sign-off settings
-design = "design.json"
+# Each configuration names its own design file, whose period is its grade's.
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -1,4 +1,5 @@
 include = ["signoff/kumquat_bsel.limits.toml", "signoff/kumquat_bsel.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/kumquat_bsel.v"
