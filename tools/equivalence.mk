@@ -6,12 +6,12 @@ EQUIVALENCE_EXE ?= eqcheck
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACRO_NAMES ?= fakeram7_256x256 fakeram_256x128
 
-EQUIVALENCE_DB ?= $(PROJECT_ROOT)/build/flow/results/asap7/$(DESIGN_NAME)/base/3_place.odb
-EQUIVALENCE_STAGES ?= $(PROJECT_ROOT)/build/synth/stages
-EQUIVALENCE_DIR := $(PROJECT_ROOT)/build/eqcheck
+EQUIVALENCE_DB ?= $(BUILD_DIR)/flow/results/asap7/$(DESIGN_NAME)/base/3_place.odb
+EQUIVALENCE_STAGES ?= $(BUILD_DIR)/synth/stages
+EQUIVALENCE_DIR := $(BUILD_DIR)/eqcheck
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET_S ?= 600
-EQUIVALENCE_RTL = $(shell cat $(PROJECT_ROOT)/rtl/files.f)
+EQUIVALENCE_RTL = $(shell cat $(PROJECT_ROOT)/$(RTL_LIST))
 EQUIVALENCE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
