@@ -6,6 +6,22 @@ THREADS := 8
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# Speed grade
+# Empty builds the released 1,105.92 MHz grade as released. GRADE=1229 builds the
+# 1,228.8 MHz grade from the same RTL with its own design file, constraints, flow
+# settings, sign-off configuration and build folder, which flow/1229/grade.mk sets.
+# Both grades share the floorplan settings of flow/config.mk.
+GRADE :=
+BUILD_DIR := $(PROJECT_ROOT)/build
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
+FLOORPLAN_SETTINGS := $(PROJECT_ROOT)/flow/config.mk
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+ifneq ($(GRADE),)
+include flow/$(GRADE)/grade.mk
+endif
+
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/gating_proof.mk
@@ -24,12 +40,11 @@ MACRO_NAMES := fakeram7_256x256 fakeram_256x128
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Build folders
-SYNTH_DIR := $(PROJECT_ROOT)/build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
-FLOW_DIR := $(PROJECT_ROOT)/build/flow
+FLOW_DIR := $(BUILD_DIR)/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 REPORTS := $(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base
-FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
 PLACED_DEF := $(RESULTS)/3_place.def
 START_DEF := $(RESULTS)/2_1_floorplan_start.def
 
@@ -54,12 +69,12 @@ endef
 SYNTH_SETTINGS = $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_SETUP_UNCERTAINTY) $(MACRO_NAMES)
 SYNTH_ENV = DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
     MACRO_NAMES="$(MACRO_NAMES)" TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-    DONT_USE_CELLS="$(DONT_USE)" RTL_FILE_LIST=$(RTL_LIST) SDC_FILE=constraints/func.sdc \
+    DONT_USE_CELLS="$(DONT_USE)" RTL_FILE_LIST=$(RTL_LIST) SDC_FILE=$(FUNC_SDC) \
     SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_UNCERTAINTY=$(SYNTH_SETUP_UNCERTAINTY) SDC_SCAN_ENABLE_FREE=1
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@test -f $(RTL_LIST) || { echo "$(RTL_LIST) is missing"; exit 1; }
-	$(call hash_stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(SYNTH_SETTINGS))
+	$(call hash_stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(SYNTH_SETTINGS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "Synthesis of $(DESIGN_NAME) on $(THREADS) threads"
@@ -79,10 +94,10 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
     $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
 
 # Layout flow
-flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOORPLAN_SETTINGS))
 ORFS = $(FLOW_TOOL_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_R" $(FLOW_TOOL_VARS)
-FLOORPLAN_INPUTS = $(NETLIST) constraints/func.sdc flow/config.mk flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk $(if $(GRADE),flow/$(GRADE)/config.mk) flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl) tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/post_resize.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl)
 
@@ -99,7 +114,7 @@ $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	    $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_TARGET_UTILIZATION DIE_ASPECT_RATIO CORE_SIDE_SPACE CORE_END_SPACE CORE_LEAST_HEIGHT,$(name)=$(call flow_setting,$(name))) \
 	    $(router) flow/core_size.tcl 2>&1 | tee $(FLOW_DIR)/core_size.log
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -223,35 +238,52 @@ eco: $(RESULTS)/7_eco.gds
 # in signoff/pending leave the sign-off command at SIGNOFF OPEN, which passes.
 # The own checks run the scripts and constraints under CHECK_ROOT, a copy of
 # the project where an ECO patches them.
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(DESIGN_NAME)
 CHECK_ROOT := $(PROJECT_ROOT)
 FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
 FINAL_GDS := $(RESULTS)/7_eco.gds
 FINAL_NETLIST := $(RESULTS)/7_eco.v
 FINAL_SCAN_DEF := $(RESULTS)/scan_chains.def
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := signoff-run signoff-floorplan signoff-placed signoff-clock signoff-macro-power \
     signoff-scan scan-enable-paths signoff-harness signoff-hold hold-drift hold-drift-case model-agreement harness-interface-hold-case \
     model-agreement-shift views-manifest-case strip strip-cases
 
 # Release 1.5's database keeps its sign-off, and the own checks run on the scan
-# output ECO's layout, which is the one handed off.
+# output ECO's layout, which is the one handed off. The 1,228.8 MHz grade is
+# then built and signed off with its own checks, one sign-off at a time.
 signoff: eco scan-out-eco eco-tree
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory GRADE=1229 grade-signoff || status=1; \
 	exit $$status
-	@echo "signoff: the sign-off command on both layouts and every own check passed"
+	@echo "signoff: the sign-off command on the three layouts and every own check passed"
+
+# A grade's final layout, its sign-off and its own checks, as in make GRADE=1229 grade-signoff
+# Its [frozen] table starts from release 1.6's final DEF, which the released
+# grade's make builds first. Two checks run only in the released grade's
+# checks, because their deliberate faults are release 1.5's layout and sign-off.
+GRADE_CHECKS := $(SIGNOFF_CHECKS) scan-capture-case scan-capture-cycle-case xcheck-netlist xcheck-netlist-case \
+    harness-feed-through-case scan-out-slack
+.PHONY: grade-layout grade-signoff
+
+grade-layout: $(FINAL_GDS) $(FINAL_SPEF)
+
+grade-signoff: grade-layout eco-tree
+	@test -n "$(GRADE)" || { echo "grade-signoff: name a grade, as in make GRADE=1229 grade-signoff"; exit 1; }
+	$(MAKE) --no-print-directory GRADE= scan-out-eco
+	$(MAKE) --no-print-directory -k $(GRADE_CHECKS)
+	@echo "signoff: the sign-off command on the $(GRADE) grade and every own check passed"
 
 signoff-run:
-	@mkdir -p $(PROJECT_ROOT)/build/signoff
+	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log
 
 signoff-floorplan:
-	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)
+	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --start $(START_DEF) --settings $(FLOORPLAN_SETTINGS)
 
 signoff-placed:
 	@for sdc in $(MODE_SDCS); do \
@@ -273,7 +305,7 @@ signoff-macro-power:
 	python3 scripts/macro_power.py $(SIGNOFF_OUT)/power/instances.tsv
 
 signoff-scan:
-	$(CHECK_ROOT)/scripts/scan_shift --layout $(FINAL_DB) --scan-def $(FINAL_SCAN_DEF) --out $(PROJECT_ROOT)/build/scan_shift/final
+	$(CHECK_ROOT)/scripts/scan_shift --layout $(FINAL_DB) --scan-def $(FINAL_SCAN_DEF) --out $(BUILD_DIR)/scan_shift/final
 
 # Hold buffer census against the release bar of 2,000, its failing cases, and the hold paths behind it
 HOLD_BUFFER_LIMIT := 2000
@@ -282,7 +314,7 @@ signoff-hold:
 	$(MAKE) --no-print-directory hold-census hold-census-cases hold-paths CENSUS_MAX_BUFFERS=$(HOLD_BUFFER_LIMIT)
 
 # Worst setup and hold from scan_en in shift at SS and FF, by the cells it reaches
-SCAN_ENABLE_DIR := $(PROJECT_ROOT)/build/scan_enable
+SCAN_ENABLE_DIR := $(BUILD_DIR)/scan_enable
 
 scan-enable-paths:
 	@mkdir -p $(SCAN_ENABLE_DIR)
@@ -295,7 +327,7 @@ scan-enable-paths:
 	done
 
 # Hold slack that each step of the flow loses on its way to sign-off, at FF
-HOLD_DRIFT_DIR := $(PROJECT_ROOT)/build/hold_drift
+HOLD_DRIFT_DIR := $(BUILD_DIR)/hold_drift
 HOLD_DRIFT_LAYOUT_STEPS := cts global_route_start global_route route eco
 HOLD_DRIFT_STEPS = $(foreach step,$(HOLD_DRIFT_LAYOUT_STEPS),$(step)=$(REPORTS)/hold_$(step).rpt) \
     signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt
@@ -326,7 +358,7 @@ hold-drift-case: hold-drift
 
 signoff-harness:
 	$(CHECK_ROOT)/scripts/harness/run --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
-	    --out $(PROJECT_ROOT)/build/harness/final
+	    --out $(BUILD_DIR)/harness/final
 
 # Parasitics of a final layout, extracted as sign-off extracts them
 FINAL_SPEF := $(RESULTS)/7_eco_extracted.spef
@@ -338,10 +370,10 @@ $(RESULTS)/%_extracted.spef: $(RESULTS)/%.gds flow/extract.tcl
 	    { tail -5 $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/$*_extract.log; exit 1; }
 
 # Hand-off views from the final layout, each corner in a run of its own on four threads
-VIEWS_DIR := $(PROJECT_ROOT)/build/views
+VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_ENV = VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(FINAL_SPEF) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
     PROJECT_ROOT=$(CHECK_ROOT) THREADS=4 VIEW_ABSTRACT_HOOK=$(VIEW_ABSTRACT_HOOK) VIEW_DATABASE_DEF=$(VIEWS_DATABASE_DEF)
-VIEWS_LOG_DIR := $(PROJECT_ROOT)/build/views_check
+VIEWS_LOG_DIR := $(BUILD_DIR)/views_check
 VIEWS_DATABASE_DEF := $(VIEWS_LOG_DIR)/database.def
 VIEWS_REPORT := $(SIGNOFF_OUT)/report.json
 VIEWS_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo +changes)
@@ -389,11 +421,11 @@ views-manifest-case: views
 model-agreement: views
 	$(CHECK_ROOT)/scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
 	    --corners "SS TT FF" --models "$(foreach corner,SS TT FF,$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)" \
-	    --out $(PROJECT_ROOT)/build/harness/models
+	    --out $(BUILD_DIR)/harness/models
 
 # Agreement of the shift views with the four-copy harness timed flat in shift, on every scan path
 # The case moves one scan_out arc of the SS view 15 ps late, which must fail.
-MODELS_SHIFT_DIR := $(PROJECT_ROOT)/build/harness/models_shift
+MODELS_SHIFT_DIR := $(BUILD_DIR)/harness/models_shift
 MODELS_SHIFT_ARGS = --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
     --view $(FINAL_DEF) --scan-def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def
 
@@ -410,7 +442,7 @@ model-agreement-shift: views
 	@echo "model comparison failed the late scan_out arc, as it must"
 
 # Seam hold check on a copy of the FF table with one seam at 5.0 ps, which must fail
-HARNESS_CASE_DIR := $(PROJECT_ROOT)/build/harness/runs
+HARNESS_CASE_DIR := $(BUILD_DIR)/harness/runs
 
 harness-interface-hold-case:
 	@mkdir -p $(HARNESS_CASE_DIR)
@@ -427,7 +459,7 @@ placed-def: $(RESULTS)/3_place.odb
 	@echo "Placed DEF: $(PLACED_DEF)"
 
 early: placed-def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Picture of the placed block, drawn by OpenROAD from the DEF
 PICTURE := $(FLOW_DIR)/$(DESIGN_NAME)_placed.png
@@ -446,18 +478,18 @@ clean-flow:
 
 # Placed design checks on the flow's constraints and on each mode's own
 check-placed: $(RESULTS)/3_place.odb
-	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc SDC_SCAN_ENABLE_FREE=1 \
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) SDC_SCAN_ENABLE_FREE=1 \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_flow.log
-	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/func.sdc \
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_func.log
-	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/shift.sdc \
+	CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(SHIFT_SDC) \
 	    $(router) flow/check_placed.tcl 2>&1 | tee $(FLOW_DIR)/check_placed_shift.log
 
 # Placed design checks on deliberate faults, each of which must fail
 check-placed-cases: $(RESULTS)/3_place.odb
 	@status=0; \
 	for case in tests/cases/placed/*; do \
-	    sdc=constraints/func.sdc; edit=; \
+	    sdc=$(FUNC_SDC); edit=; \
 	    case $$case in *.sdc) sdc=$$case ;; *.tcl) edit=$$case ;; esac; \
 	    echo "Case $$case"; \
 	    if CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
@@ -470,15 +502,15 @@ check-placed-cases: $(RESULTS)/3_place.odb
 FLOORPLAN_CHECK = python3 $(CHECK_ROOT)/scripts/check_floorplan.py --lef $(CELL_LEFS)
 
 check-floorplan: $(RESULTS)/3_place.odb
-	$(FLOORPLAN_CHECK) --placed $(PLACED_DEF) --start $(START_DEF) --settings $(FLOW_CONFIG)
+	$(FLOORPLAN_CHECK) --placed $(PLACED_DEF) --start $(START_DEF) --settings $(FLOORPLAN_SETTINGS)
 
 # Floorplan check on deliberate faults, each of which must fail
 check-floorplan-cases: $(RESULTS)/3_place.odb
 	@mkdir -p $(FLOW_DIR)/cases; status=0; \
 	for case in tests/cases/floorplan/*.sed; do \
-	    def=$(PLACED_DEF); settings=$(FLOW_CONFIG); copy=$(FLOW_DIR)/cases/$$(basename $$case .sed); \
+	    def=$(PLACED_DEF); settings=$(FLOORPLAN_SETTINGS); copy=$(FLOW_DIR)/cases/$$(basename $$case .sed); \
 	    case $$case in *.def.sed) sed -f $$case $(PLACED_DEF) > $$copy; def=$$copy ;; \
-	                   *.mk.sed) sed -f $$case $(FLOW_CONFIG) > $$copy; settings=$$copy ;; esac; \
+	                   *.mk.sed) sed -f $$case $(FLOORPLAN_SETTINGS) > $$copy; settings=$$copy ;; esac; \
 	    echo "Case $$case"; \
 	    if $(FLOORPLAN_CHECK) --placed $$def --start $(START_DEF) --settings $$settings > $$copy.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
@@ -489,23 +521,23 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 ci-flow: check-placed check-floorplan placed-def
 
 # Function checks of the sign-off command: lock, design, bench, mutants and coverage
-FUNCTION_OUT := $(PROJECT_ROOT)/build/signoff/function
+FUNCTION_OUT := $(BUILD_DIR)/signoff/function
 function:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage -j 4 --out $(FUNCTION_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(FUNCTION_OUT)
 
 # Four-state check of the control outputs after reset, and its failing case
 xcheck:
 	scripts/xcheck
 
 xcheck-case:
-	@if scripts/xcheck --case tests/cases/xcheck/floating_scan_out.sv > build/xcheck_case.log 2>&1; then \
+	@if scripts/xcheck --case tests/cases/xcheck/floating_scan_out.sv > $(BUILD_DIR)/xcheck_case.log 2>&1; then \
 	    echo "four-state check passed a floating scan_out, which it must not"; exit 1; \
 	else echo "four-state check failed a floating scan_out, as it must"; fi
 
 # Lockstep simulation of the RTL against release 1.1 on the bench's runs, and a gate
 # enable patch that it must fail
 .PHONY: lockstep lockstep-case
-LOCKSTEP_DIR := $(PROJECT_ROOT)/build/lockstep
+LOCKSTEP_DIR := $(BUILD_DIR)/lockstep
 LOCKSTEP_RUNS ?=
 LOCKSTEP_CASE := tests/cases/lockstep/search_gate_without_reset_recent.diff
 
@@ -525,9 +557,9 @@ lockstep-case:
 
 # Macro power check on a table with one macro clocked half the time, which must fail
 macro-power-case:
-	@if python3 scripts/macro_power.py tests/cases/macro_power/half_clocked_buffer.tsv > build/macro_power_case.log 2>&1; then \
+	@if python3 scripts/macro_power.py tests/cases/macro_power/half_clocked_buffer.tsv > $(BUILD_DIR)/macro_power_case.log 2>&1; then \
 	    echo "macro power check passed a macro under its figure, which it must not"; exit 1; \
-	else grep "FAIL" build/macro_power_case.log; echo "macro power check failed a macro under its figure, as it must"; fi
+	else grep "FAIL" $(BUILD_DIR)/macro_power_case.log; echo "macro power check failed a macro under its figure, as it must"; fi
 
 # Own checks on deliberate faults
 check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case macro-power-case \
@@ -542,7 +574,7 @@ unit:
 	tests/unit/run_front_half.sh
 	tests/unit/run_correlation_array.sh
 	@for case in tests/cases/correlation_*.diff; do \
-	    if tests/unit/run_correlation_array.sh --expect-fail $$case > build/unit_case.log 2>&1; then \
+	    if tests/unit/run_correlation_array.sh --expect-fail $$case > $(BUILD_DIR)/unit_case.log 2>&1; then \
 	        echo "correlation bench caught $$case"; else echo "correlation bench missed $$case"; exit 1; fi; \
 	done
 
@@ -550,9 +582,9 @@ unit:
 MUTANT_CASE_JOBS ?= 3
 mutant-cases:
 	MUTANT_CASE_JOBS=$(MUTANT_CASE_JOBS) scripts/mutant_cases
-	@if scripts/mutant_cases --table tests/cases/mutants/unchanged_runs.tsv > build/mutant_cases_unchanged.log 2>&1; then \
+	@if scripts/mutant_cases --table tests/cases/mutants/unchanged_runs.tsv > $(BUILD_DIR)/mutant_cases_unchanged.log 2>&1; then \
 	    echo "mutant cases passed a patch that changes nothing, which they must not"; exit 1; \
-	else grep "FAIL" build/mutant_cases_unchanged.log; echo "mutant cases failed a patch that changes nothing, as they must"; fi
+	else grep "FAIL" $(BUILD_DIR)/mutant_cases_unchanged.log; echo "mutant cases failed a patch that changes nothing, as they must"; fi
 
 # Sequential proofs at the block's ports: a patch that changes nothing, the surviving mutant that the part
 # proofs leave undecided, and a mutant that changes chain_out, which must fail
@@ -562,9 +594,9 @@ mutant-proofs:
 	for patch in repeater_unchanged search_valid_stuck; do \
 	    scripts/mutant_proof/run --seconds $(MUTANT_PROOF_SECONDS) tests/cases/mutants/$$patch.diff || status=1; \
 	done; \
-	if scripts/mutant_proof/run --seconds 300 tests/cases/mutants/repeater_bit.diff > build/mutant_proof_case.log 2>&1; then \
+	if scripts/mutant_proof/run --seconds 300 tests/cases/mutants/repeater_bit.diff > $(BUILD_DIR)/mutant_proof_case.log 2>&1; then \
 	    echo "mutant proof passed a changed chain_out, which it must not"; status=1; \
-	else grep "FAIL" build/mutant_proof_case.log; echo "mutant proof failed a changed chain_out, as it must"; fi; \
+	else grep "FAIL" $(BUILD_DIR)/mutant_proof_case.log; echo "mutant proof failed a changed chain_out, as it must"; fi; \
 	exit $$status
 
 # Part proofs of tests/cases/mutants/equivalence.tsv: the surviving mutants that change no output of the part
@@ -574,22 +606,41 @@ MUTANT_PART_JOBS ?= 4
 mutant-equivalence:
 	MUTANT_PART_SECONDS=$(MUTANT_PART_SECONDS) MUTANT_PART_JOBS=$(MUTANT_PART_JOBS) scripts/mutant_proof/equivalence
 
-# Everything that CI runs, in two lanes side by side
+# Everything that CI runs, in three lanes side by side
 # Each lane's make is held to one job, because some checks and their cases share a
-# folder (xcheck, scan-shift, harness). The layout lane's steps use up to eight threads
-# and the bench lane's up to four, which keeps CI within twelve.
+# folder (xcheck, scan-shift, harness). The layout lane's steps use up to eight threads,
+# the bench lane's up to four and the grade lane's three, which keeps CI within fifteen.
 CI_LAYOUT_LANE := ci-flow equivalence early xcheck check-cases ci-layout-checks bench-cases mutant-cases
-CI_BENCH_LANE := function eco-config mutant-equivalence unit cover-points cover-points-case
+CI_BENCH_LANE := function mutant-equivalence unit cover-points cover-points-case
 CI_LANE = $(MAKE) --no-print-directory -j1
+
+# The 1,228.8 MHz grade in a third lane on three threads: the ECO's patched copy
+# and configuration, every configuration read, then the grade's synthesis, the
+# flow through placement with the placed-design and floorplan checks, and the
+# equivalence proof of its placed netlist. The grade's floorplan check reads the
+# ECO's copy, which knows the scan output registers; only this lane builds it.
+CI_GRADE_LANE := eco-config configs ci-flow equivalence
+CI_GRADE_THREADS := 3
+
+# Every sign-off configuration reads
+.PHONY: configs
+configs:
+	@for config in signoff/$(DESIGN_NAME).toml signoff/$(DESIGN_NAME)_eco.toml signoff/$(DESIGN_NAME)_1229.toml; do \
+	    echo "signoff validate $$config"; signoff validate $$config || exit 1; \
+	done
 
 ci:
 	@echo "ci: layout lane: $(CI_LAYOUT_LANE)"
 	@echo "ci: bench lane: $(CI_BENCH_LANE)"
+	@echo "ci: grade lane: $(CI_GRADE_LANE) (GRADE=1229)"
 	@( BENCH_CASE_JOBS=2 MUTANT_CASE_JOBS=2 $(CI_LANE) $(CI_LAYOUT_LANE) 2>&1 | sed -u 's/^/layout | /' ) & layout=$$!; \
 	( MUTANT_PART_JOBS=4 $(CI_LANE) $(CI_BENCH_LANE) 2>&1 | sed -u 's/^/bench  | /' ) & bench=$$!; \
+	( $(CI_LANE) GRADE=1229 THREADS=$(CI_GRADE_THREADS) EQUIVALENCE_THREADS=$(CI_GRADE_THREADS) $(CI_GRADE_LANE) 2>&1 | \
+	    sed -u 's/^/grade  | /' ) & grade=$$!; \
 	status=0; \
 	wait $$layout || { echo "ci: FAIL in the layout lane"; status=1; }; \
 	wait $$bench || { echo "ci: FAIL in the bench lane"; status=1; }; \
+	wait $$grade || { echo "ci: FAIL in the grade lane"; status=1; }; \
 	exit $$status
 	@echo "ci: all checks passed"
 

@@ -7,6 +7,12 @@
 # changes one, make patches this copy and the ECO's checks read it from here.
 ECO_DIR := $(PROJECT_ROOT)/build/eco
 ECO_TREE := $(ECO_DIR)/tree
+
+# Layout whose scan outputs are driven from registers, and the folder of its checks' logs
+# The own checks below run on it through FINAL_DB, FINAL_NETLIST, FINAL_SCAN_DEF,
+# SIGNOFF_OUT and CHECK_ROOT, which ECO_CHECK_VARS set to the ECO's.
+CHECKED_LAYOUT ?= scan-out-eco
+ECO_CHECK_DIR := $(BUILD_DIR)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREE_FOLDERS := constraints flow model rtl scripts tests tb tools
 
@@ -62,7 +68,7 @@ $(LAYOUT_PICTURE): $(ECO_DEF)
 layout-picture: $(LAYOUT_PICTURE)
 
 # The own checks of make signoff, on the ECO's layout, its sign-off and the patched copy
-ECO_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)_eco
+ECO_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(DESIGN_NAME)_eco
 ECO_CHECK_VARS = CHECK_ROOT=$(ECO_TREE) SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_eco.toml SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
     FINAL_DB=$(ECO_DB) FINAL_DEF=$(ECO_DEF) FINAL_GDS=$(ECO_GDS) FINAL_NETLIST=$(ECO_NETLIST) FINAL_SPEF=$(ECO_SPEF) \
     FINAL_SCAN_DEF=$(ECO_SCAN_DEF) MODE_SDCS="constraints/func.sdc $(ECO_TREE)/constraints/shift.sdc" \
@@ -80,29 +86,29 @@ eco-signoff: scan-out-eco
 # Run the ECO's scan shift and capture on a case, which must fail on the given line
 # The arguments are the case's name, its edits, the line and what the case holds.
 define scan_capture_case
-	@mkdir -p $(PROJECT_ROOT)/build/scan_shift
-	@if $(ECO_TREE)/scripts/scan_shift --layout $(ECO_DB) --scan-def $(ECO_SCAN_DEF) $(2) \
-	    --out $(PROJECT_ROOT)/build/scan_shift/case_$(1) > $(PROJECT_ROOT)/build/scan_shift/case_$(1).log 2>&1; then \
+	@mkdir -p $(BUILD_DIR)/scan_shift
+	@if $(CHECK_ROOT)/scripts/scan_shift --layout $(FINAL_DB) --scan-def $(FINAL_SCAN_DEF) $(2) \
+	    --out $(BUILD_DIR)/scan_shift/case_$(1) > $(BUILD_DIR)/scan_shift/case_$(1).log 2>&1; then \
 	    echo "scan capture passed $(4), which it must not"; exit 1; fi
-	@grep -q "$(3)" $(PROJECT_ROOT)/build/scan_shift/case_$(1).log || \
-	    { echo "scan capture failed for another reason"; tail -5 $(PROJECT_ROOT)/build/scan_shift/case_$(1).log; exit 1; }
-	@grep -E "$(3)|FAIL" $(PROJECT_ROOT)/build/scan_shift/case_$(1).log | cut -c 1-160 | sed 's/^/  /'
+	@grep -q "$(3)" $(BUILD_DIR)/scan_shift/case_$(1).log || \
+	    { echo "scan capture failed for another reason"; tail -5 $(BUILD_DIR)/scan_shift/case_$(1).log; exit 1; }
+	@grep -E "$(3)|FAIL" $(BUILD_DIR)/scan_shift/case_$(1).log | cut -c 1-160 | sed 's/^/  /'
 	@echo "scan capture failed $(4), as it must"
 endef
 
 # A scan definition that leaves out chain 5's new register
-scan-capture-case: scan-out-eco eco-tree
+scan-capture-case: $(CHECKED_LAYOUT) eco-tree
 	$(call scan_capture_case,without_register,--edit-scan-def tests/cases/eco/scan_def_without_register.sed,\
 	    chain 5. capture. 0 elements traced,a chain without its scan_out register)
 
 # Chain 5's register made inverting, so that scan_out shows 1 after a capture cycle
-scan-capture-cycle-case: scan-out-eco eco-tree
+scan-capture-cycle-case: $(CHECKED_LAYOUT) eco-tree
 	$(call scan_capture_case,inverting_register,--edit tests/cases/eco/inverting_register_5.v.sed \
 	    --edit-scan-def tests/cases/eco/inverting_register_5.def.sed,capture cycle. register last,an inverting scan_out register)
 
 # Scan enable paths on release 1.5's layout, whose scan_en still reaches scan_out through the gate, which must fail
 RELEASE_DB := $(RESULTS)/7_eco.odb
-RELEASE_SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff/$(DESIGN_NAME)
+RELEASE_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(DESIGN_NAME)
 
 scan-enable-case: eco-tree
 	@mkdir -p $(SCAN_ENABLE_DIR)
@@ -117,25 +123,25 @@ scan-enable-case: eco-tree
 
 # Four-state check of the control outputs after reset on the ECO's netlist, and
 # on a copy whose scan_out_register_3 has no clock, which must fail
-xcheck-netlist: scan-out-eco eco-tree
-	$(ECO_TREE)/scripts/xcheck --netlist $(ECO_NETLIST)
+xcheck-netlist: $(CHECKED_LAYOUT) eco-tree
+	$(CHECK_ROOT)/scripts/xcheck --netlist $(FINAL_NETLIST)
 
-xcheck-netlist-case: scan-out-eco eco-tree
-	@mkdir -p $(ECO_DIR)
-	@if $(ECO_TREE)/scripts/xcheck --netlist $(ECO_NETLIST) --edit tests/cases/xcheck/scan_out_register_unclocked.sed \
-	    > $(ECO_DIR)/xcheck_case.log 2>&1; then \
+xcheck-netlist-case: $(CHECKED_LAYOUT) eco-tree
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if $(CHECK_ROOT)/scripts/xcheck --netlist $(FINAL_NETLIST) --edit tests/cases/xcheck/scan_out_register_unclocked.sed \
+	    > $(ECO_CHECK_DIR)/xcheck_case.log 2>&1; then \
 	    echo "four-state check passed a scan_out register without a clock, which it must not"; exit 1; fi
-	@grep -q "unknown control output scan_out" $(ECO_DIR)/xcheck_case.log || \
-	    { echo "four-state check failed for another reason"; tail -5 $(ECO_DIR)/xcheck_case.log; exit 1; }
-	@grep -m 2 "unknown control output" $(ECO_DIR)/xcheck_case.log | sed 's/^/  /'
+	@grep -q "unknown control output scan_out" $(ECO_CHECK_DIR)/xcheck_case.log || \
+	    { echo "four-state check failed for another reason"; tail -5 $(ECO_CHECK_DIR)/xcheck_case.log; exit 1; }
+	@grep -m 2 "unknown control output" $(ECO_CHECK_DIR)/xcheck_case.log | sed 's/^/  /'
 	@echo "four-state check failed a scan_out register without a clock, as it must"
 
 # Shift harness with the port buffer of scan_out[5] fed past its register, which must fail
-HARNESS_FEED_THROUGH_DIR := $(PROJECT_ROOT)/build/harness/case_feed_through
+HARNESS_FEED_THROUGH_DIR := $(BUILD_DIR)/harness/case_feed_through
 
 harness-feed-through-case: views eco-tree
 	@mkdir -p $(HARNESS_CASE_DIR)
-	@if $(ECO_TREE)/scripts/harness/run --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
+	@if $(CHECK_ROOT)/scripts/harness/run --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
 	    --view $(FINAL_DEF) --scan-def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def --corners SS \
 	    --edit-netlist tests/cases/harness/scan_out_feed_through.v.sed --out $(HARNESS_FEED_THROUGH_DIR) \
 	    > $(HARNESS_CASE_DIR)/case_feed_through.log 2>&1; then \
@@ -153,8 +159,8 @@ eco-config: eco-tree
 # Worst setup and hold at scan_out in both modes and every corner, from the ECO's sign-off,
 # and the same on release 1.5's sign-off, where scan_out starts at no register, which must fail
 scan-out-slack:
-	@mkdir -p $(ECO_DIR)
-	python3 eco/scan_out_slack.py --signoff $(ECO_SIGNOFF_OUT) --out $(ECO_DIR)/scan_out_slack.tsv
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 eco/scan_out_slack.py --signoff $(SIGNOFF_OUT) --out $(ECO_CHECK_DIR)/scan_out_slack.tsv
 
 scan-out-slack-case:
 	@mkdir -p $(ECO_DIR)
@@ -170,7 +176,7 @@ scan-out-slack-case:
 floorplan-register-case: eco-tree
 	@mkdir -p $(ECO_DIR)
 	@if python3 $(ECO_TREE)/scripts/check_floorplan.py --lef $(CELL_LEFS) --placed $(RESULTS)/7_eco.def --start $(START_DEF) \
-	    --settings $(FLOW_CONFIG) > $(ECO_DIR)/case_floorplan_register.log 2>&1; then \
+	    --settings $(FLOORPLAN_SETTINGS) > $(ECO_DIR)/case_floorplan_register.log 2>&1; then \
 	    echo "floorplan check passed chains without a scan_out register, which it must not"; exit 1; fi
 	@grep -q "0 of 16 chains end in a register" $(ECO_DIR)/case_floorplan_register.log || \
 	    { echo "floorplan check failed for another reason"; grep FAIL $(ECO_DIR)/case_floorplan_register.log | head -3; exit 1; }

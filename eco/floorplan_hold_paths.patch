@@ -49,7 +49,7 @@
  def main():
 --- a/scripts/hold_paths/hold_paths.tcl
 +++ b/scripts/hold_paths/hold_paths.tcl
-@@ -73,8 +73,9 @@
+@@ -74,8 +74,9 @@
  report_worst_slack -min -digits 4
  
  # Collect each class's endpoints from the census
@@ -61,7 +61,7 @@
  set endpoints {}
  set buffers {}
  set stream [open $census]
-@@ -87,7 +88,8 @@
+@@ -88,7 +89,8 @@
    if { $buffer_class == "" } {
      fail "unparsed census line: $line"
    }

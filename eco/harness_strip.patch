@@ -2,7 +2,7 @@ diff --git a/scripts/harness/flat_timing.tcl b/scripts/harness/flat_timing.tcl
 index e753100..69c9645 100644
 --- a/scripts/harness/flat_timing.tcl
 +++ b/scripts/harness/flat_timing.tcl
-@@ -8,6 +8,13 @@ set unconstrained 1e29
+@@ -8,6 +8,13 @@
  # Read the copies and link the harness
  source [file join [file dirname [info script]] copies.tcl]
  
@@ -16,7 +16,7 @@ index e753100..69c9645 100644
  # Constrain the harness
  # A built clock tree is propagated inside each copy and the port budgets follow
  # its mean arrival, as in the block's own constraints.
-@@ -21,11 +28,6 @@ if { $::env(HARNESS_CLOCK) == "propagated" } {
+@@ -21,11 +28,6 @@
    set_propagated_clock [all_clocks]
  }
  
@@ -28,7 +28,7 @@ index e753100..69c9645 100644
  # Return the input pins that a bit of a copy's bus reaches first
  proc bit_loads { model copy port } {
    if { $model } {
-@@ -123,10 +125,74 @@ foreach {bus width} $buses {
+@@ -123,10 +125,74 @@
      }
    }
  }
@@ -104,11 +104,9 @@ index e753100..69c9645 100644
 +  fail "$faults interface or scan_out bits missing, unconstrained or misrouted at $corner"
  }
  puts "harness timing: PASS at $corner"
-diff --git a/scripts/harness/harness.sdc b/scripts/harness/harness.sdc
-index 3d22197..9b005a2 100644
 --- a/scripts/harness/harness.sdc
 +++ b/scripts/harness/harness.sdc
-@@ -33,8 +33,27 @@ set_input_delay {*}$outside -min 0 [get_ports {chain_in* result_in*}]
+@@ -34,8 +34,27 @@
  set_output_delay {*}$outside -max 316 [get_ports {chain_out* result_out*}]
  set_output_delay {*}$outside -min 0 [get_ports {chain_out* result_out*}]
  
@@ -139,11 +137,9 @@ index 3d22197..9b005a2 100644
 +}
 +set_output_delay -clock clk -max [expr {497 - $early}] [get_ports scan_out*]
 +set_output_delay -clock clk -min [expr {-$late}] [get_ports scan_out*]
-diff --git a/scripts/harness/harness_shift.sdc b/scripts/harness/harness_shift.sdc
-index 68a3066..3ead0ff 100644
 --- a/scripts/harness/harness_shift.sdc
 +++ b/scripts/harness/harness_shift.sdc
-@@ -53,9 +53,3 @@ set_input_delay -clock clk -min $early [get_ports {chain_in* result_in* rst_n sc
+@@ -53,9 +53,3 @@
  # Outputs
  set_output_delay -clock clk -max [expr {5000 - $early}] [get_ports {chain_out* result_out* scan_out*}]
  set_output_delay -clock clk -min [expr {-$late}] [get_ports {chain_out* result_out* scan_out*}]
@@ -153,11 +149,9 @@ index 68a3066..3ead0ff 100644
 -# shift cycles, as in the block's own shift constraints.
 -set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
 -set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
-diff --git a/scripts/harness/interface_hold.py b/scripts/harness/interface_hold.py
-index a8a7bce..14a3d7b 100755
 --- a/scripts/harness/interface_hold.py
 +++ b/scripts/harness/interface_hold.py
-@@ -18,6 +18,7 @@ def main():
+@@ -18,6 +18,7 @@
      prefix = "harness interface hold:"
  
      # Read the worst setup and hold of every bus and copy pair
@@ -165,7 +159,7 @@ index a8a7bce..14a3d7b 100755
      try:
          with open(options.summary) as stream:
              lines = [line.rstrip("\n") for line in stream if line.strip()]
-@@ -28,6 +29,8 @@ def main():
+@@ -28,6 +29,8 @@
      faults = 0
      for number, line in enumerate(lines, 1):
          fields = line.split("\t")
@@ -174,11 +168,9 @@ index a8a7bce..14a3d7b 100755
          try:
              bus, source, target, corner, _, _, hold, bit = fields
              hold = float(hold)
-diff --git a/scripts/harness/run b/scripts/harness/run
-index 4aac61f..6ea2c3b 100755
 --- a/scripts/harness/run
 +++ b/scripts/harness/run
-@@ -14,6 +14,7 @@ mode=func
+@@ -14,6 +14,7 @@
  scan_def=""
  extra_sdc=""
  edit_view=""
@@ -186,7 +178,7 @@ index 4aac61f..6ea2c3b 100755
  models=""
  edit_model=""
  out=build/harness
-@@ -29,6 +30,7 @@ while [ $# -gt 0 ]; do
+@@ -29,6 +30,7 @@
      --scan-def) scan_def=$2; shift 2 ;;
      --extra-sdc) extra_sdc=$2; shift 2 ;;
      --edit-view) edit_view=$2; shift 2 ;;
@@ -194,7 +186,7 @@ index 4aac61f..6ea2c3b 100755
      --models) models=$2; shift 2 ;;
      --edit-model) edit_model=$2; shift 2 ;;
      --out) out=$2; shift 2 ;;
-@@ -69,7 +71,7 @@ case $mode in
+@@ -69,7 +71,7 @@
    *) fail "--mode is func or shift" ;;
  esac
  export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -203,7 +195,7 @@ index 4aac61f..6ea2c3b 100755
    [ -s "$file" ] || fail "missing file $file"
  done
  mkdir -p "$out"
-@@ -87,6 +89,11 @@ else
+@@ -87,6 +89,11 @@
    cp "$netlist" "$out/kumquat_bsel.v"
    cp "$spef" "$out/kumquat_bsel.spef"
  fi
@@ -215,7 +207,7 @@ index 4aac61f..6ea2c3b 100755
  
  # Write the harness top
  python3 scripts/harness/harness_top.py --block-netlist "$out/kumquat_bsel.v" --out "$out/kumquat_harness.v" \
-@@ -124,8 +131,12 @@ for corner in $corners; do
+@@ -124,8 +131,12 @@
    status=$?
    grep '^harness' "$out/timing_$corner.log"
    rows=$(wc -l < "$out/summary_$corner.tsv" 2>/dev/null || echo 0)
@@ -230,7 +222,7 @@ index 4aac61f..6ea2c3b 100755
      grep -m 5 -E '^\[ERROR|^Error' "$out/timing_$corner.log"
      timing_status=1
    fi
-@@ -135,7 +146,7 @@ echo "harness: interface paths in $summary"
+@@ -135,7 +146,7 @@
  
  # Compare with the block's timing models
  # Each corner's Liberty view, given as CORNER=FILE, must agree with flat timing
@@ -239,7 +231,7 @@ index 4aac61f..6ea2c3b 100755
  model_status=0
  if [ -z "$models" ]; then
    echo "harness: model comparison not run, no timing views given"
-@@ -151,13 +162,11 @@ else
+@@ -151,13 +162,11 @@
        library=$out/edited_$corner.lib
      fi
  
@@ -258,11 +250,9 @@ index 4aac61f..6ea2c3b 100755
      echo "harness: timing the harness at $corner with $library"
      HARNESS_CORNER=$corner HARNESS_BLOCK_LIB=$library HARNESS_TOP=$out/kumquat_harness.v \
      HARNESS_SDC="$sdc" HARNESS_CLOCK=$clock HARNESS_BITS=$out/model_bits_$corner.tsv \
-diff --git a/scripts/harness/scan_timing.tcl b/scripts/harness/scan_timing.tcl
-index 6a66e25..72e4d18 100644
 --- a/scripts/harness/scan_timing.tcl
 +++ b/scripts/harness/scan_timing.tcl
-@@ -60,8 +60,8 @@ proc pin_place { pin } {
+@@ -60,8 +60,8 @@
  
  # Return the worst path among the given ones whose far end lies in the copy
  # The paths come sorted by slack. The copy's end is the endpoint of a path into
@@ -273,7 +263,7 @@ index 6a66e25..72e4d18 100644
  proc worst_in_copy { paths copy end } {
    foreach path $paths {
      if { [lindex [pin_place [$path $end]] 0] == $copy } {
-@@ -131,6 +131,20 @@ for {set copy 0} {$copy < $copies} {incr copy} {
+@@ -131,6 +131,20 @@
  }
  close $bits_file
  
@@ -294,7 +284,7 @@ index 6a66e25..72e4d18 100644
  # Summarize the worst of each path and copy
  set summary [open $::env(HARNESS_SUMMARY) w]
  foreach kind {scan_in scan_out scan_en} {
-@@ -156,6 +170,6 @@ foreach kind {scan_in scan_out scan_en} {
+@@ -156,6 +170,6 @@
  close $summary
  
  if { $faults > 0 } {
@@ -302,11 +292,9 @@ index 6a66e25..72e4d18 100644
 +  fail "$faults scan paths missing, unconstrained, misrouted or fed through at $corner"
  }
  puts "harness timing: PASS at $corner"
-diff --git a/scripts/strip/cases b/scripts/strip/cases
-index 888908c..78d09db 100755
 --- a/scripts/strip/cases
 +++ b/scripts/strip/cases
-@@ -18,10 +18,10 @@ while [ $# -gt 0 ]; do
+@@ -18,10 +18,10 @@
  done
  mkdir -p "$out"
  
@@ -319,7 +307,7 @@ index 888908c..78d09db 100755
  
  # Run one case, which must give each named failure that the views as given don't
  status=0
-@@ -65,6 +65,8 @@ else
+@@ -65,6 +65,8 @@
  fi
  check early_chain_input "^strip timing: FAIL. func FF input +chain .*: hold [0-9.]+ ps. under the 6.0 ps bar" \
    --steps timing --modes func --corners FF --extra-sdc tests/cases/strip/early_chain_input.sdc
@@ -328,11 +316,9 @@ index 888908c..78d09db 100755
  
  if [ "$status" -ne 0 ]; then
    echo "strip cases: FAIL"
-diff --git a/scripts/strip/run b/scripts/strip/run
-index aa39aef..6870973 100755
 --- a/scripts/strip/run
 +++ b/scripts/strip/run
-@@ -15,6 +15,7 @@ extra_sdc=""
+@@ -15,6 +15,7 @@
  edit_lef=""
  edit_place=""
  edit_gds=""
@@ -340,7 +326,7 @@ index aa39aef..6870973 100755
  while [ $# -gt 0 ]; do
    case "$1" in
      --views) views=$2; shift 2 ;;
-@@ -27,6 +28,7 @@ while [ $# -gt 0 ]; do
+@@ -27,6 +28,7 @@
      --edit-lef) edit_lef=$2; shift 2 ;;
      --edit-place) edit_place=$2; shift 2 ;;
      --edit-gds) edit_gds=$2; shift 2 ;;
@@ -348,7 +334,7 @@ index aa39aef..6870973 100755
      *) echo "strip: unknown argument $1"; exit 2 ;;
    esac
  done
-@@ -57,7 +59,7 @@ for file in $name.lef $libraries $name.v $name.spef ${name}_func.sdc \
+@@ -57,7 +59,7 @@
              ${name}_shift.sdc ${name}_pins.tsv $name.gds ${name}_scan_chains.def; do
    [ -s "$views/$file" ] || fail "missing view $views/$file"
  done
@@ -357,7 +343,7 @@ index aa39aef..6870973 100755
    [ -s "$file" ] || fail "missing file $file"
  done
  command -v "$python" > /dev/null || fail "no Python at $python"
-@@ -126,6 +128,12 @@ if [[ " $steps " == *" timing "* ]]; then
+@@ -126,6 +128,12 @@
      [ -z "$extra_sdc" ] || echo "strip: $mode constraints extended by $extra_sdc"
      for corner in $corners; do
        library=${library_stem}_$corner.lib
@@ -370,11 +356,9 @@ index aa39aef..6870973 100755
        latency=$(python3 scripts/strip/model_latency.py --lib "$library") || { failed="$failed timing_${mode}_$corner"; continue; }
        read -r early late <<< "$latency"
        echo "strip: timing $mode at $corner, model clock latency $early to $late ps"
-diff --git a/scripts/strip/strip_shift.sdc b/scripts/strip/strip_shift.sdc
-index 2289e4a..25d30a4 100644
 --- a/scripts/strip/strip_shift.sdc
 +++ b/scripts/strip/strip_shift.sdc
-@@ -32,9 +32,3 @@ set_input_delay -clock clk -min [expr {0 + $early}] [get_ports {chain_in* result
+@@ -32,9 +32,3 @@
  # Outputs
  set_output_delay -clock clk -max [expr {5000 - $early}] [get_ports {chain_out* result_out* scan_out*}]
  set_output_delay -clock clk -min [expr {0 - $late}] [get_ports {chain_out* result_out* scan_out*}]
@@ -384,11 +368,9 @@ index 2289e4a..25d30a4 100644
 -# in the block's own shift constraints.
 -set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_out*]
 -set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_out*]
-diff --git a/scripts/strip/timing.tcl b/scripts/strip/timing.tcl
-index b1c7858..b65afff 100644
 --- a/scripts/strip/timing.tcl
 +++ b/scripts/strip/timing.tcl
-@@ -77,27 +77,45 @@ foreach bus $buses {
+@@ -77,27 +77,45 @@
  }
  
  # Time reset and the scan ports of every copy
@@ -445,11 +427,9 @@ index b1c7858..b65afff 100644
  }
  close $paths
  puts "strip timing: $rows paths written at $corner in $mode"
-diff --git a/scripts/strip/timing_summary.py b/scripts/strip/timing_summary.py
-index 18f49ab..566693c 100644
 --- a/scripts/strip/timing_summary.py
 +++ b/scripts/strip/timing_summary.py
-@@ -15,7 +15,6 @@ UNTIMED = {
+@@ -15,7 +15,6 @@
      "func": {
          "clk": "the clock",
          "scan_en": "held low by case analysis in the functional mode",
@@ -457,7 +437,7 @@ index 18f49ab..566693c 100644
          "inst_id": "tied to the copy number",
      },
      "shift": {
-@@ -46,10 +45,9 @@ def expected_paths(pins, mode):
+@@ -46,10 +45,9 @@
      for copy in range(COPIES):
          expected[("reset", "rst_n", "port", str(copy))] = widths["rst_n"]
          expected[("scan", "scan_in", "port", str(copy))] = widths["scan_in"]
@@ -469,7 +449,7 @@ index 18f49ab..566693c 100644
      return expected
  
  
-@@ -97,8 +95,19 @@ def main():
+@@ -97,8 +95,19 @@
          rows += found
  
          # Judge each group of paths
@@ -489,7 +469,7 @@ index 18f49ab..566693c 100644
              bits = sorted(int(row["bit"]) for row in group_rows)
              problems = []
              if key not in expected:
-@@ -129,8 +138,6 @@ def main():
+@@ -129,8 +138,6 @@
              where = f"{source} to {target}".replace("port", "strip port")
              if group == "seam":
                  where = f"copy {source} to {target}"
@@ -498,7 +478,7 @@ index 18f49ab..566693c 100644
              line = f"{mode} {corner} {group:7s} {bus:8s} {where:24s} {len(group_rows):4d} paths"
              if worst_setup:
                  line += (f", worst setup {float(worst_setup['setup_ps']):7.2f} ps (bit {worst_setup['bit']}),"
-@@ -162,7 +169,7 @@ def main():
+@@ -162,7 +169,7 @@
      if not rows:
          print(f"strip timing: FAIL, no paths found in {mode}")
          return 1

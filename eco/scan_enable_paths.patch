@@ -1,6 +1,6 @@
 --- a/scripts/scan_enable/paths.tcl
 +++ b/scripts/scan_enable/paths.tcl
-@@ -9,14 +9,18 @@
+@@ -10,14 +10,18 @@
  read_spef $::env(SCAN_ENABLE_SPEF)
  
  # Sort the loads of scan_en by the cell they reach

@@ -150,8 +150,8 @@ index aa7d9e5..b29ef39 100755
  
  # Simulate in four states
  echo "xcheck: four-state simulation of the $run run, seed $seed"
--tools/sim_fourstate.sh "$log" "$seed" "$out/files.f" "$tops" "+test=$run" "+seed=$seed" +period_ns=0.9042
-+period=0.9042
+-tools/sim_fourstate.sh "$log" "$seed" "$out/files.f" "$tops" "+test=$run" "+seed=$seed" "+period_ns=${XCHECK_PERIOD_NS:-0.9042}"
++period=${XCHECK_PERIOD_NS:-0.9042}
 +started=$(date +%s.%N)
 +tools/sim_fourstate.sh "$log" "$seed" "$out/files.f" "$tops" "+test=$run" "+seed=$seed" +period_ns=$period
  status=$?

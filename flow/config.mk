@@ -42,7 +42,9 @@ export CORE_END_SPACE = 1.08
 export CORE_LEAST_HEIGHT = 355
 
 # Die and core as the core size step wrote them, then pins
-include $(PROJECT_ROOT)/build/flow/floorplan.mk
+# A grade with a build folder of its own names the file in FLOORPLAN_MK.
+FLOORPLAN_MK ?= $(PROJECT_ROOT)/build/flow/floorplan.mk
+include $(FLOORPLAN_MK)
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
 export FLOOR_CHAIN_PIN_LOW = 1.0

@@ -253,7 +253,10 @@ proc scan_restitch_repeat { block net load corner spacing master_name keepouts n
   return $count
 }
 
-# Find the scan_en gate in front of each scan_out
+# Registers in front of the scan_out port buffers, where SCAN_OUT_REGISTER is 1
+set scan_out_register [expr {[info exists ::env(SCAN_OUT_REGISTER)] && $::env(SCAN_OUT_REGISTER)}]
+
+# Find the scan_en gate in front of each scan_out, past the chain's register where there is one
 set gates {}
 set chain_ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -278,6 +281,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set gate $driver
     } elseif { [regexp {^(BUF|HB|INV)} $master_name] } {
       set net [[$driver findITerm A] getNet]
+    } elseif { $scan_out_register && [$driver getName] == "scan_out_register_$chain" } {
+      set net [[$driver findITerm D] getNet]
     } else {
       error "scan restitch: scan_out\[$chain\] is driven by [$driver getName] ($master_name)"
     }
@@ -771,6 +776,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $stream "  + ORDERED"
   foreach inst [dict get $new_chains $chain] {
     puts $stream "    [$inst getName] ( IN SI ) ( OUT QN )"
+  }
+  if { $scan_out_register } {
+    puts $stream "    scan_out_register_$chain ( IN D ) ( OUT Q )"
   }
   puts $stream "  + STOP PIN scan_out\[$chain\] ;"
 }

@@ -158,6 +158,15 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   dict set chains $chain $order
 }
 
+# Registers in front of the scan_out port buffers, where SCAN_OUT_REGISTER is 1
+# The released grade leaves them out; its scan outputs gained them by an ECO.
+set scan_out_register [expr {[info exists ::env(SCAN_OUT_REGISTER)] && $::env(SCAN_OUT_REGISTER)}]
+set scan_out_register_master DFFHQx4_ASAP7_75t_L
+set clock_net [[$block findBTerm clk] getNet]
+if { $scan_out_register && $clock_net == "NULL" } {
+  error "scan stitch: clk is unconnected, so the scan_out registers have no clock"
+}
+
 # Stitch each chain from scan_in to scan_out
 set length_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -246,7 +255,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
   [$gate findITerm Y] connect $gated_net
-  $sink connect $gated_net
+  if { $scan_out_register } {
+    # Drive the port buffer from a register behind the gate, clocked by clk
+    # scan_out is then timed in one shift cycle from a register, and stays low in
+    # functional mode, where the gate gives 0 and the register holds it.
+    set register [scan_port_buffer $block $out_port scan_out_register_$chain $scan_out_register_master]
+    [$register findITerm D] connect $gated_net
+    [$register findITerm CLK] connect $clock_net
+    set registered_net [odb::dbNet_create $block scan_out_registered_$chain]
+    [$register findITerm Q] connect $registered_net
+    $sink connect $registered_net
+  } else {
+    $sink connect $gated_net
+  }
   set here [scan_port_center $out_port]
   set wire_length [expr {$wire_length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
 
@@ -255,6 +276,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "scan stitch: chain %2d, %5d flip-flops, %6.0f um" $chain [llength $order] $microns]
 }
 puts [format "scan stitch: %d flip-flops in %d chains, %.0f um of chain wire" $total $chain_count $length_total]
+if { $scan_out_register } {
+  puts "scan stitch: $chain_count scan_out registers ($scan_out_register_master) behind the scan_en gates"
+}
 
 # Write the chains as a scan definition
 set scan_def_file [file join $::env(RESULTS_DIR) scan_chains.def]
@@ -268,6 +292,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $stream "  + ORDERED"
   foreach inst [dict get $chains $chain] {
     puts $stream "    [$inst getName] ( IN SI ) ( OUT QN )"
+  }
+  if { $scan_out_register } {
+    puts $stream "    scan_out_register_$chain ( IN D ) ( OUT Q )"
   }
   puts $stream "  + STOP PIN scan_out\[$chain\] ;"
 }

@@ -26,7 +26,8 @@ read_db $::env(VIEW_DB)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set ::env(SDC_TIMING_VIEW) 1
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+# A grade with constraints of its own names their folder in CONSTRAINTS_DIR.
+read_sdc [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "$::env(PROJECT_ROOT)/constraints"}]/$mode.sdc
 set_propagated_clock [all_clocks]
 if { $corner eq "SS" } {
   write_sdc -no_timestamp $out/${name}_$mode.sdc

@@ -178,7 +178,8 @@ puts "vt recovery: $limits_before slew and load violations before, $limits_after
 # Time the shift mode once on the same wires
 # The flow's functional constraints leave the setup of scan_out to this mode,
 # so its false path is taken off before the shift constraints are timed.
-read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+# A grade with constraints of its own names their folder in CONSTRAINTS_DIR.
+read_sdc [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "$::env(PROJECT_ROOT)/constraints"}]/shift.sdc
 unset_path_exceptions -setup -to [get_ports scan_out*]
 set_propagated_clock [all_clocks]
 set shift_setup [sta::worst_slack -max -corner slow]

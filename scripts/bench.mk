@@ -9,11 +9,11 @@ cover-points:
 # Run outputs that miss a bin, lack a verdict, hold an unreadable line or leave a bin out, each of
 # which must fail with its own message
 cover-points-case:
-	@mkdir -p build/cover_points
+	@mkdir -p $(BUILD_DIR)/cover_points
 	@status=0; \
 	while IFS=$$'\t' read -r folder message; do \
 	    case "$$folder" in ""|case) continue ;; esac; \
-	    log=build/cover_points/case_$$folder.log; \
+	    log=$(BUILD_DIR)/cover_points/case_$$folder.log; \
 	    if scripts/cover_points/cover_points.py --bins tests/cases/cover_points/bins.txt \
 	        --logs tests/cases/cover_points/$$folder > $$log 2>&1; then \
 	        echo "cover points passed $$folder, which they must not"; status=1; \

@@ -6,7 +6,7 @@ CENSUS_DEF ?= $(FINAL_DEF)
 CENSUS_NAME ?= final
 CENSUS_SETTINGS ?= $(FLOW_CONFIG)
 CENSUS_MAX_BUFFERS ?=
-CENSUS_OUT = $(PROJECT_ROOT)/build/census/$(CENSUS_NAME)
+CENSUS_OUT = $(BUILD_DIR)/census/$(CENSUS_NAME)
 CENSUS = python3 scripts/hold_census.py --settings $(CENSUS_SETTINGS)
 
 # Count the hold buffers of a layout by the endpoints they serve
@@ -49,7 +49,7 @@ hold-census-cases:
 HOLD_PATHS_DB ?= $(FINAL_DB)
 HOLD_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 HOLD_PATHS_SIGNOFF ?= func=$(SIGNOFF_OUT)/timing/func/FF/sta.tsv shift=$(SIGNOFF_OUT)/timing/shift/FF/sta.tsv
-HOLD_PATHS_OUT = $(PROJECT_ROOT)/build/hold_paths/$(CENSUS_NAME)
+HOLD_PATHS_OUT = $(BUILD_DIR)/hold_paths/$(CENSUS_NAME)
 HOLD_PATHS_THREADS := 4
 hold_paths_run = $(FLOW_TOOL_ENV) HOLD_PATHS_DB=$(HOLD_PATHS_DB) HOLD_PATHS_CENSUS=$(CENSUS_OUT) FLOW_HOME=$(FLOW_HOME) \
     THREADS=$(HOLD_PATHS_THREADS) tools/router.sh $(CHECK_ROOT)/scripts/hold_paths/hold_paths.tcl

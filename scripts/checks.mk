@@ -9,27 +9,27 @@ SCAN_DEF = $(RESULTS)/$(if $(filter 3_place.%,$(notdir $(CHECK_LAYOUT))),3_place
 
 # Scan shift through every chain of the layout's netlist
 scan-shift: $(CHECK_LAYOUT)
-	scripts/scan_shift --layout $(CHECK_LAYOUT) --scan-def $(SCAN_DEF)
+	scripts/scan_shift --layout $(CHECK_LAYOUT) --scan-def $(SCAN_DEF) --out $(BUILD_DIR)/scan_shift
 
 # Scan shift on a netlist with one chain cut, which must fail
 scan-shift-case: $(CHECK_LAYOUT)
-	@mkdir -p build/scan_shift
+	@mkdir -p $(BUILD_DIR)/scan_shift
 	@if scripts/scan_shift --layout $(CHECK_LAYOUT) --scan-def $(SCAN_DEF) --edit tests/cases/scan/cut_chain.sed \
-	    --out build/scan_shift/case > build/scan_shift/case.log 2>&1; then \
+	    --out $(BUILD_DIR)/scan_shift/case > $(BUILD_DIR)/scan_shift/case.log 2>&1; then \
 	    echo "scan shift passed a cut chain, which it must not"; exit 1; \
 	else echo "scan shift failed a cut chain, as it must"; fi
 
 # Re-stitch of the clock tree stage on a database with one chain cut, which must fail
 scan-restitch-case: $(CHECK_LAYOUT)
-	@mkdir -p build/scan_restitch/case
-	@if RESTITCH_LIBS="$(SLOW_LIBS)" RESTITCH_DB=$(CHECK_LAYOUT) RESTITCH_SDC=constraints/func.sdc SDC_SCAN_ENABLE_FREE=1 \
+	@mkdir -p $(BUILD_DIR)/scan_restitch/case
+	@if RESTITCH_LIBS="$(SLOW_LIBS)" RESTITCH_DB=$(CHECK_LAYOUT) RESTITCH_SDC=$(FUNC_SDC) SDC_SCAN_ENABLE_FREE=1 \
 	    RESTITCH_RC=$(PLATFORM_DIR)/setRC.tcl RESTITCH_EDIT=tests/cases/scan/restitch_cut_chain.tcl \
-	    RESULTS_DIR=$(PROJECT_ROOT)/build/scan_restitch/case PROJECT_ROOT=$(PROJECT_ROOT) \
-	    $(router) scripts/scan_restitch_run.tcl > build/scan_restitch/case/run.log 2>&1; then \
+	    RESULTS_DIR=$(BUILD_DIR)/scan_restitch/case PROJECT_ROOT=$(PROJECT_ROOT) \
+	    $(router) scripts/scan_restitch_run.tcl > $(BUILD_DIR)/scan_restitch/case/run.log 2>&1; then \
 	    echo "scan re-stitch passed a cut chain, which it must not"; exit 1; fi
-	@grep -q "scan restitch: chain [0-9]* reaches 0 scan pins" build/scan_restitch/case/run.log || \
-	    { echo "scan re-stitch did not stop at the cut chain"; tail -5 build/scan_restitch/case/run.log; exit 1; }
-	@grep -o "scan restitch: chain.*" build/scan_restitch/case/run.log | sed 's/^/  /'
+	@grep -q "scan restitch: chain [0-9]* reaches 0 scan pins" $(BUILD_DIR)/scan_restitch/case/run.log || \
+	    { echo "scan re-stitch did not stop at the cut chain"; tail -5 $(BUILD_DIR)/scan_restitch/case/run.log; exit 1; }
+	@grep -o "scan restitch: chain.*" $(BUILD_DIR)/scan_restitch/case/run.log | sed 's/^/  /'
 	@echo "scan re-stitch failed a cut chain, as it must"
 
 # Four-copy harness: abutment and flat timing of every interface bit at SS and FF
@@ -37,36 +37,36 @@ scan-restitch-case: $(CHECK_LAYOUT)
 # clock is propagated once a tree exists.
 harness: $(CHECK_LAYOUT)
 	scripts/harness/run --layout $(CHECK_LAYOUT) --view $(PLACED_DEF) \
-	    --clock $(if $(filter 3_place.odb,$(notdir $(CHECK_LAYOUT))),ideal,propagated)
+	    --clock $(if $(filter 3_place.odb,$(notdir $(CHECK_LAYOUT))),ideal,propagated) --out $(BUILD_DIR)/harness
 
 # Harness on a shifted output pin and on a cut interface bit, each of which must fail
 harness-cases: $(CHECK_LAYOUT)
-	@mkdir -p build/harness/runs; status=0; \
+	@mkdir -p $(BUILD_DIR)/harness/runs; status=0; \
 	for case in "--edit-view tests/cases/harness/shifted_output_pin.def.sed" \
 	            "--extra-sdc tests/cases/harness/false_path.sdc"; do \
 	    name=$$(basename $${case#* } | cut -d. -f1); \
 	    echo "Case $$case"; \
 	    if scripts/harness/run --layout $(CHECK_LAYOUT) --view $(PLACED_DEF) --corners SS \
 	        --clock $(if $(filter 3_place.odb,$(notdir $(CHECK_LAYOUT))),ideal,propagated) \
-	        --out build/harness/case_$$name $$case > build/harness/runs/case_$$name.log 2>&1; then \
+	        --out $(BUILD_DIR)/harness/case_$$name $$case > $(BUILD_DIR)/harness/runs/case_$$name.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep -m 3 'FAIL' build/harness/runs/case_$$name.log | sed 's/^/  /'; fi; \
+	    else grep -m 3 'FAIL' $(BUILD_DIR)/harness/runs/case_$$name.log | sed 's/^/  /'; fi; \
 	done; exit $$status
 
 # Four-copy harness on the routed netlist and its extracted wires, flat at every corner
 harness-final: views
 	scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --view $(FINAL_DEF) \
-	    --corners "SS TT FF" --out build/harness/routed
+	    --corners "SS TT FF" --out $(BUILD_DIR)/harness/routed
 
 # Model comparison with one clock-to-output arc 20 ps late, which must fail
 model-agreement-case:
-	@mkdir -p build/harness/runs
+	@mkdir -p $(BUILD_DIR)/harness/runs
 	@if scripts/harness/run --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
 	    --view $(FINAL_DEF) --corners SS --models SS=$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib \
-	    --edit-model tests/cases/harness/late_output_arc.tsv --out build/harness/case_late_output_arc \
-	    > build/harness/runs/case_late_output_arc.log 2>&1; then \
+	    --edit-model tests/cases/harness/late_output_arc.tsv --out $(BUILD_DIR)/harness/case_late_output_arc \
+	    > $(BUILD_DIR)/harness/runs/case_late_output_arc.log 2>&1; then \
 	    echo "model comparison passed a late arc, which it must not"; exit 1; fi
-	@grep -q "^model comparison: FAIL at SS" build/harness/runs/case_late_output_arc.log || \
-	    { echo "model comparison did not run on the late arc"; tail -5 build/harness/runs/case_late_output_arc.log; exit 1; }
-	@grep -E "^arc shift|513\)|^model comparison: FAIL" build/harness/runs/case_late_output_arc.log | sed 's/^/  /'
+	@grep -q "^model comparison: FAIL at SS" $(BUILD_DIR)/harness/runs/case_late_output_arc.log || \
+	    { echo "model comparison did not run on the late arc"; tail -5 $(BUILD_DIR)/harness/runs/case_late_output_arc.log; exit 1; }
+	@grep -E "^arc shift|513\)|^model comparison: FAIL" $(BUILD_DIR)/harness/runs/case_late_output_arc.log | sed 's/^/  /'
 	@echo "model comparison failed the late arc, as it must"

@@ -42,6 +42,8 @@ if { [file extension $design] == ".odb" } {
 # port register.
 if { [info exists ::env(CLOCK_SDC)] } {
   set sdc_file $::env(CLOCK_SDC)
+} elseif { [info exists ::env(CONSTRAINTS_DIR)] } {
+  set sdc_file $::env(CONSTRAINTS_DIR)/func.sdc
 } else {
   set sdc_file $project/constraints/func.sdc
 }

@@ -5,9 +5,9 @@
 POWER_CENSUS_DEF ?= $(FINAL_DEF)
 POWER_CENSUS_SIGNOFF ?= $(SIGNOFF_OUT)
 POWER_CENSUS_NAME ?= final
-POWER_CENSUS_DUMP_DIR = $(PROJECT_ROOT)/build/power_census/dump
+POWER_CENSUS_DUMP_DIR = $(BUILD_DIR)/power_census/dump
 POWER_CENSUS_DUMP ?= $(POWER_CENSUS_DUMP_DIR)/workload.vcd
-POWER_CENSUS_OUT = $(PROJECT_ROOT)/build/power_census/$(POWER_CENSUS_NAME)
+POWER_CENSUS_OUT = $(BUILD_DIR)/power_census/$(POWER_CENSUS_NAME)
 POWER_CENSUS = python3 scripts/power_census/power_census.py --lef $(CELL_LEFS)
 POWER_CENSUS_BENCH = -f rtl/files.f tb/models/*.sv model/kumquat_model_pkg.sv tb/kumquat_tb_pkg.sv tb/kumquat_bsel_tb.sv \
     scripts/power_census/workload_dump.sv

@@ -3,7 +3,8 @@
 # Clock
 # The chip's clock distribution is modelled as ideal: the clk port reaches the
 # four copies' clk pins at the same time, with no driving cell.
-create_clock -name clk -period 904.2 [get_ports clk]
+# A grade with another period gives it in ps in HARNESS_PERIOD_PS.
+create_clock -name clk -period [expr {[info exists ::env(HARNESS_PERIOD_PS)] ? $::env(HARNESS_PERIOD_PS) : 904.2}] [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -39,7 +39,8 @@ if { $spef == "extract" } {
 }
 set ::env(SDC_SCAN_ENABLE_FREE) 1
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+# A grade with constraints of its own names their folder in CONSTRAINTS_DIR.
+read_sdc [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "$project/constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 
 # Time shared-net inputs as sign-off does, where the router's hook is given

@@ -62,7 +62,8 @@ if { [file extension $design] == ".odb" } {
 # Read the extracted wires and the mode's constraints on the built tree
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+# A grade with constraints of its own names their folder in CONSTRAINTS_DIR.
+read_sdc [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "$project/constraints"}]/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Time shared-net inputs as sign-off does, where the router's hook is given

@@ -4,7 +4,8 @@ set corner $::env(SCAN_ENABLE_CORNER)
 source $::env(PROJECT_ROOT)/scripts/harness/libraries.tcl
 read_db $::env(SCAN_ENABLE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+# A grade with constraints of its own names their folder in CONSTRAINTS_DIR.
+read_sdc [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "$::env(PROJECT_ROOT)/constraints"}]/shift.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SCAN_ENABLE_SPEF)
 
