@@ -1,0 +1,18 @@
+# Layout flow settings of the 1,228.8 MHz grade of kumquat_bsel
+# The released grade's settings, floorplan, pins, macros, grid and repair steps
+# included, read from flow/config.mk. Only what the grade changes follows: its
+# netlist, constraints and build folder, the scan_out registers of the scan
+# stitching, and the settings that closing at 813.8 ps needs.
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOORPLAN_MK = $(PROJECT_ROOT)/build/1229/flow/floorplan.mk
+include $(PROJECT_ROOT)/flow/config.mk
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/1229/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/1229/func.sdc
+export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/1229/func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints/1229
+
+# Scan: each chain ends in the scan_en gate, a register and the port buffer
+export SCAN_OUT_REGISTER = 1
