@@ -1,6 +1,6 @@
 --- a/scripts/check_floorplan.py
 +++ b/scripts/check_floorplan.py
-@@ -448,6 +448,8 @@
+@@ -455,6 +455,8 @@
                      found.append(("PIN", pin))
                  elif pin == "SI" and inst in scan:
                      found.append((inst, pin))
@@ -9,7 +9,7 @@
                  elif re.match(r"(BUF|INV|HB)", masters.get(inst, "")) and pin == "A":
                      output = pin_net.get((inst, "Y"))
                      if output:
-@@ -459,6 +461,7 @@
+@@ -466,6 +468,7 @@
          return found
  
      covered = set()
@@ -17,7 +17,7 @@
      lengths = []
      for chain in range(CHAINS):
          net = pin_net.get(("PIN", f"scan_in[{chain}]"))
-@@ -473,18 +476,24 @@
+@@ -480,18 +483,24 @@
              if inst == "PIN":
                  end = pin
                  break

@@ -424,16 +424,23 @@ def check_chains(design, path):
     masters = {name: entry["master"] for name, entry in design["components"].items()}
 
     # Collect the scan_en tree, which may gate a chain's end
+    # Buffers keep its polarity and inverters turn it, so a net behind an even
+    # number of inverters still carries scan_en and one behind an odd number does not.
     enable_nets = set()
-    queue = [pin_net.get(("PIN", "scan_en"))]
+    visited = set()
+    queue = [(pin_net.get(("PIN", "scan_en")), False)]
     while queue:
-        current = queue.pop()
-        if not current or current in enable_nets:
+        current, inverted = queue.pop()
+        if not current or (current, inverted) in visited:
             continue
-        enable_nets.add(current)
+        visited.add((current, inverted))
+        if not inverted:
+            enable_nets.add(current)
         for inst, pin in nets.get(current, []):
             if pin == "A" and re.match(r"(BUF|HB)", masters.get(inst, "")):
-                queue.append(pin_net.get((inst, "Y")))
+                queue.append((pin_net.get((inst, "Y")), inverted))
+            elif pin == "A" and masters.get(inst, "").startswith("INV"):
+                queue.append((pin_net.get((inst, "Y")), not inverted))
 
     def reached(net, seen):
         found = []
