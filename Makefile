@@ -238,8 +238,8 @@ eco: $(RESULTS)/7_eco.gds
 # in signoff/pending leave the sign-off command at SIGNOFF OPEN, which passes.
 # The own checks run the scripts and constraints under CHECK_ROOT, a copy of
 # the project where an ECO patches them.
-SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(DESIGN_NAME)
-CHECK_ROOT := $(PROJECT_ROOT)
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+CHECK_ROOT ?= $(PROJECT_ROOT)
 FINAL_DB := $(RESULTS)/7_eco.odb
 FINAL_DEF := $(RESULTS)/7_eco.def
 FINAL_GDS := $(RESULTS)/7_eco.gds
@@ -267,8 +267,8 @@ signoff: eco scan-out-eco eco-tree
 # grade's make builds first. Two checks run only in the released grade's
 # checks, because their deliberate faults are release 1.5's layout and sign-off.
 GRADE_CHECKS := $(SIGNOFF_CHECKS) scan-capture-case scan-capture-cycle-case xcheck-netlist xcheck-netlist-case \
-    harness-feed-through-case scan-out-slack
-.PHONY: grade-layout grade-signoff
+    harness-feed-through-case scan-out-slack grade-lef-pins grade-lef-pins-case
+.PHONY: grade-layout grade-signoff grade-lef-pins grade-lef-pins-case
 
 grade-layout: $(FINAL_GDS) $(FINAL_SPEF)
 
@@ -277,6 +277,23 @@ grade-signoff: grade-layout eco-tree
 	$(MAKE) --no-print-directory GRADE= scan-out-eco
 	$(MAKE) --no-print-directory -k $(GRADE_CHECKS)
 	@echo "signoff: the sign-off command on the $(GRADE) grade and every own check passed"
+
+# The grade's abstract has the released grade's pins, as the released checks wrote its views
+RELEASED_LEF := $(PROJECT_ROOT)/build/views/$(DESIGN_NAME).lef
+
+grade-lef-pins: views
+	python3 scripts/lef_pins.py $(RELEASED_LEF) $(VIEWS_DIR)/$(DESIGN_NAME).lef
+
+# The same comparison with chain_in[0] moved one track, which must fail
+grade-lef-pins-case: views
+	@sed -f tests/cases/views/moved_chain_in_pin.lef.sed $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(VIEWS_LOG_DIR)/case_moved_pin.lef
+	@if cmp -s $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_LOG_DIR)/case_moved_pin.lef; then echo "lef pins case: the edit changed nothing"; exit 1; fi
+	@if python3 scripts/lef_pins.py $(RELEASED_LEF) $(VIEWS_LOG_DIR)/case_moved_pin.lef > $(VIEWS_LOG_DIR)/case_moved_pin.log 2>&1; then \
+	    echo "lef pins passed a moved pin, which they must not"; exit 1; fi
+	@grep -q "^lef pins: FAIL pin chain_in\[0\]: shapes" $(VIEWS_LOG_DIR)/case_moved_pin.log || \
+	    { echo "lef pins failed for another reason"; cat $(VIEWS_LOG_DIR)/case_moved_pin.log; exit 1; }
+	@sed 's/^/  /' $(VIEWS_LOG_DIR)/case_moved_pin.log
+	@echo "lef pins failed a moved pin, as they must"
 
 signoff-run:
 	@mkdir -p $(BUILD_DIR)/signoff
