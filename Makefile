@@ -20,6 +20,10 @@ FLOORPLAN_SETTINGS := $(PROJECT_ROOT)/flow/config.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 ifneq ($(GRADE),)
 include flow/$(GRADE)/grade.mk
+else
+# A grade's settings reach the released grade's make, which a grade's make starts
+# for release 1.6's DEF, only through the environment; keep them out of it.
+unexport CONSTRAINTS_DIR HARNESS_PERIOD_PS XCHECK_PERIOD_NS
 endif
 
 include tools/tools.mk
@@ -99,7 +103,8 @@ ORFS = $(FLOW_TOOL_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DE
     NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_R" $(FLOW_TOOL_VARS)
 FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk $(if $(GRADE),flow/$(GRADE)/config.mk) flow/core_size.tcl flow/pins.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl flow/post_floorplan.tcl $(wildcard flow/scan_swap.tcl) tools/tools.mk
-PLACE_INPUTS = flow/post_global_place.tcl flow/post_resize.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS = flow/post_global_place.tcl flow/post_resize.tcl flow/post_detail_place.tcl $(wildcard flow/scan_stitch.tcl) \
+    flow/port_registers.tcl
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
 	$(call hash_stamp,$(FLOORPLAN_INPUTS),$(DONT_USE) $(THREADS))
@@ -268,7 +273,7 @@ signoff: eco scan-out-eco eco-tree
 # checks, because their deliberate faults are release 1.5's layout and sign-off.
 GRADE_CHECKS := $(SIGNOFF_CHECKS) scan-capture-case scan-capture-cycle-case xcheck-netlist xcheck-netlist-case \
     harness-feed-through-case scan-out-slack grade-lef-pins grade-lef-pins-case
-.PHONY: grade-layout grade-signoff grade-lef-pins grade-lef-pins-case
+.PHONY: grade-layout grade-signoff grade-lef-pins grade-lef-pins-case grade-picture
 
 grade-layout: $(FINAL_GDS) $(FINAL_SPEF)
 
@@ -278,11 +283,30 @@ grade-signoff: grade-layout eco-tree
 	$(MAKE) --no-print-directory -k $(GRADE_CHECKS)
 	@echo "signoff: the sign-off command on the $(GRADE) grade and every own check passed"
 
+# Layout picture of a grade, a generated file drawn by OpenROAD from the grade's final DEF
+GRADE_PICTURE := doc/images/$(DESIGN_NAME)_$(GRADE).png
+
+$(GRADE_PICTURE): $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(CELL_LEFS)" \
+	    PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	    openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
+
+grade-picture: $(GRADE_PICTURE)
+
 # The grade's abstract has the released grade's pins, as the released checks wrote its views
+# Both grades' views are rebuilt in the same make run, so the released pin order
+# is also held to release 1.6's, by the SHA-256 in its views manifest.
 RELEASED_LEF := $(PROJECT_ROOT)/build/views/$(DESIGN_NAME).lef
+RELEASED_PINS := $(PROJECT_ROOT)/build/views/$(DESIGN_NAME)_pins.tsv
+RELEASE_1_6_PINS_SHA256 := c54ac2c66bc7e018777e8b8d212c96619ccf26ce896cbb6ba2c717f11b3dc931
+pins_against_release = echo "$(RELEASE_1_6_PINS_SHA256)  $(1)" | sha256sum --check --status
 
 grade-lef-pins: views
 	python3 scripts/lef_pins.py $(RELEASED_LEF) $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	@$(call pins_against_release,$(RELEASED_PINS)) || { echo "pin order: $(RELEASED_PINS) is not release 1.6's"; exit 1; }
+	@$(call pins_against_release,$(VIEWS_DIR)/$(DESIGN_NAME)_pins.tsv) || \
+	    { echo "pin order: $(VIEWS_DIR)/$(DESIGN_NAME)_pins.tsv is not release 1.6's"; exit 1; }
+	@echo "pin order: both grades' pin order files are release 1.6's ($(RELEASE_1_6_PINS_SHA256))"
 
 # The same comparison with chain_in[0] moved one track, which must fail
 grade-lef-pins-case: views
@@ -294,6 +318,11 @@ grade-lef-pins-case: views
 	    { echo "lef pins failed for another reason"; cat $(VIEWS_LOG_DIR)/case_moved_pin.log; exit 1; }
 	@sed 's/^/  /' $(VIEWS_LOG_DIR)/case_moved_pin.log
 	@echo "lef pins failed a moved pin, as they must"
+	@sed '/^chain_in\[0\]\t/ s/\t2\.220\t/\t2.364\t/' $(VIEWS_DIR)/$(DESIGN_NAME)_pins.tsv > $(VIEWS_LOG_DIR)/case_moved_pin.tsv
+	@if cmp -s $(VIEWS_DIR)/$(DESIGN_NAME)_pins.tsv $(VIEWS_LOG_DIR)/case_moved_pin.tsv; then echo "pin order case: the edit changed nothing"; exit 1; fi
+	@if $(call pins_against_release,$(VIEWS_LOG_DIR)/case_moved_pin.tsv); then \
+	    echo "pin order passed a moved pin, which it must not"; exit 1; fi
+	@echo "pin order failed a moved pin against release 1.6's sum, as it must"
 
 signoff-run:
 	@mkdir -p $(BUILD_DIR)/signoff
@@ -420,8 +449,10 @@ views: $(FINAL_GDS) $(FINAL_SPEF)
 	    --out $(VIEWS_DIR)/$(DESIGN_NAME)_manifest.tsv
 
 # Manifest check against a sign-off report that names another DEF, which must fail
+# The case's edit zeroes the sum of the final DEF that the report names.
+VIEWS_DEF_CASE ?= tests/cases/views/other_def.sed
 views-manifest-case: views
-	@sed -f $(CHECK_ROOT)/tests/cases/views/other_def.sed $(VIEWS_REPORT) > $(VIEWS_LOG_DIR)/case_report.json
+	@sed -f $(CHECK_ROOT)/$(VIEWS_DEF_CASE) $(VIEWS_REPORT) > $(VIEWS_LOG_DIR)/case_report.json
 	@if cmp -s $(VIEWS_REPORT) $(VIEWS_LOG_DIR)/case_report.json; then echo "views manifest case: the edit changed nothing"; exit 1; fi
 	@if python3 scripts/views_manifest.py --views $(VIEWS_DIR) --database $(FINAL_DB) --database-def $(VIEWS_DATABASE_DEF) \
 	    --def $(FINAL_DEF) --gds $(FINAL_GDS) --report $(VIEWS_LOG_DIR)/case_report.json --commit case \

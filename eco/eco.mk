@@ -77,6 +77,21 @@ ECO_CHECK_VARS = CHECK_ROOT=$(ECO_TREE) SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_ec
 ECO_CHECKS = $(SIGNOFF_CHECKS) scan-capture-case scan-capture-cycle-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case \
     scan-out-slack scan-out-slack-case floorplan-register-case
 
+# Run alone in the released grade's make, the checks of the scan output registers
+# read the ECO's layout and patched copy, as ECO_CHECK_VARS sets them
+ifeq ($(GRADE),)
+ECO_REGISTER_CHECKS := scan-capture-case scan-capture-cycle-case xcheck-netlist xcheck-netlist-case \
+    harness-feed-through-case scan-out-slack
+$(ECO_REGISTER_CHECKS): CHECK_ROOT = $(ECO_TREE)
+$(ECO_REGISTER_CHECKS): SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
+$(ECO_REGISTER_CHECKS): FINAL_DB = $(ECO_DB)
+$(ECO_REGISTER_CHECKS): FINAL_DEF = $(ECO_DEF)
+$(ECO_REGISTER_CHECKS): FINAL_GDS = $(ECO_GDS)
+$(ECO_REGISTER_CHECKS): FINAL_NETLIST = $(ECO_NETLIST)
+$(ECO_REGISTER_CHECKS): FINAL_SPEF = $(ECO_SPEF)
+$(ECO_REGISTER_CHECKS): FINAL_SCAN_DEF = $(ECO_SCAN_DEF)
+endif
+
 .PHONY: eco-signoff scan-capture-case scan-capture-cycle-case scan-enable-case xcheck-netlist xcheck-netlist-case harness-feed-through-case \
     scan-out-slack scan-out-slack-case floorplan-register-case
 
@@ -138,12 +153,13 @@ xcheck-netlist-case: $(CHECKED_LAYOUT) eco-tree
 
 # Shift harness with the port buffer of scan_out[5] fed past its register, which must fail
 HARNESS_FEED_THROUGH_DIR := $(BUILD_DIR)/harness/case_feed_through
+HARNESS_FEED_THROUGH_CASE ?= tests/cases/harness/scan_out_feed_through.v.sed
 
 harness-feed-through-case: views eco-tree
 	@mkdir -p $(HARNESS_CASE_DIR)
 	@if $(CHECK_ROOT)/scripts/harness/run --mode shift --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef \
 	    --view $(FINAL_DEF) --scan-def $(VIEWS_DIR)/$(DESIGN_NAME)_scan_chains.def --corners SS \
-	    --edit-netlist tests/cases/harness/scan_out_feed_through.v.sed --out $(HARNESS_FEED_THROUGH_DIR) \
+	    --edit-netlist $(HARNESS_FEED_THROUGH_CASE) --out $(HARNESS_FEED_THROUGH_DIR) \
 	    > $(HARNESS_CASE_DIR)/case_feed_through.log 2>&1; then \
 	    echo "harness passed a feed-through from scan_en to scan_out, which it must not"; exit 1; fi
 	@grep -q "^harness timing: feed-through from scan_en to scan_out" $(HARNESS_CASE_DIR)/case_feed_through.log || \
