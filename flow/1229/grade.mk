@@ -18,3 +18,7 @@ export XCHECK_PERIOD_NS := 0.8138
 # checks use, on the grade's final layout.
 CHECK_ROOT := $(PROJECT_ROOT)/build/eco/tree
 CHECKED_LAYOUT := grade-layout
+
+# Deliberate faults that name the grade's own files and nets
+VIEWS_DEF_CASE := tests/cases/views/other_grade_def.sed
+HARNESS_FEED_THROUGH_CASE := tests/cases/harness/scan_out_gate_feed_through.v.sed
