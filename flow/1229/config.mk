@@ -16,3 +16,9 @@ export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints/1229
 
 # Scan: each chain ends in the scan_en gate, a register and the port buffer
 export SCAN_OUT_REGISTER = 1
+
+# Placement: the reset synchronizer's first stage at the rst_n pin
+# rst_n has 289.8 ps inside the block at this period. Placed by its fanout, its
+# register left 100 um of wire on the pin's net, 12.8 fF that the four-copy strip
+# drives four times from one port.
+export PORT_REGISTERS_AT_PINS = rst_n
