@@ -279,9 +279,27 @@ grade-layout: $(FINAL_GDS) $(FINAL_SPEF)
 
 grade-signoff: grade-layout eco-tree
 	@test -n "$(GRADE)" || { echo "grade-signoff: name a grade, as in make GRADE=1229 grade-signoff"; exit 1; }
-	$(MAKE) --no-print-directory GRADE= scan-out-eco
+	$(MAKE) --no-print-directory GRADE= released-env scan-out-eco
 	$(MAKE) --no-print-directory -k $(GRADE_CHECKS)
 	@echo "signoff: the sign-off command on the $(GRADE) grade and every own check passed"
+
+# The released grade's make sees none of a grade's exported settings, and a
+# grade's own make, which exports them, must fail the same test
+GRADE_EXPORTS := CONSTRAINTS_DIR HARNESS_PERIOD_PS XCHECK_PERIOD_NS
+.PHONY: released-env released-env-case
+
+released-env:
+	@for name in $(GRADE_EXPORTS); do \
+	    if printenv $$name > /dev/null; then echo "released-env: FAIL, $$name is set to $$(printenv $$name)"; exit 1; fi; \
+	done
+	@echo "released-env: none of $(GRADE_EXPORTS) is set"
+
+released-env-case:
+	@$(MAKE) --no-print-directory GRADE= released-env
+	@if $(MAKE) --no-print-directory GRADE=1229 released-env > $(BUILD_DIR)/released_env_case.log 2>&1; then \
+	    echo "released-env passed the grade's own make, which it must not"; exit 1; fi
+	@grep "FAIL" $(BUILD_DIR)/released_env_case.log | sed 's/^/  /'
+	@echo "released-env failed the grade's own make, as it must"
 
 # Layout picture of a grade, a generated file drawn by OpenROAD from the grade's final DEF
 GRADE_PICTURE := doc/images/$(DESIGN_NAME)_$(GRADE).png
@@ -663,11 +681,12 @@ CI_BENCH_LANE := function mutant-equivalence unit cover-points cover-points-case
 CI_LANE = $(MAKE) --no-print-directory -j1
 
 # The 1,228.8 MHz grade in a third lane on three threads: the ECO's patched copy
-# and configuration, every configuration read, then the grade's synthesis, the
+# and configuration, every configuration read, the released make's environment
+# kept free of the grade's settings, then the grade's synthesis, the
 # flow through placement with the placed-design and floorplan checks, and the
 # equivalence proof of its placed netlist. The grade's floorplan check reads the
 # ECO's copy, which knows the scan output registers; only this lane builds it.
-CI_GRADE_LANE := eco-config configs ci-flow equivalence
+CI_GRADE_LANE := eco-config configs released-env-case ci-flow equivalence
 CI_GRADE_THREADS := 3
 
 # Every sign-off configuration reads
