@@ -22,3 +22,9 @@ export SCAN_OUT_REGISTER = 1
 # register left 100 um of wire on the pin's net, 12.8 fF that the four-copy strip
 # drives four times from one port.
 export PORT_REGISTERS_AT_PINS = rst_n
+
+# Timing repair
+# The router reads a chain input's hold up to 7.03 ps above sign-off's
+# extraction here, against 6 ps in the released grade, so the inputs' budgets
+# start 8 ps earlier for every repair and for the ECO's port reading.
+export HOLD_INPUT_EXTRACTION_LOSS = 8
