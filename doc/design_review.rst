@@ -730,3 +730,127 @@ functional case analysis sound.
        ``func`` models have no arc from ``scan_in`` either.
      - integration notes
 
+
+Speed grade review
+------------------
+
+The 1,228.8 MHz grade was reviewed twice. The design plan's review gave rows
+SG-1 to SG-5 before the grade was built. A reviewer who got the grade's
+constraints and design file, its flow and make settings beside the released
+grade's, the sign-off configurations and limits, the view, harness and strip
+settings, the trial record and every change to code and settings since
+release 1.6 then hunted for a path timed at the released period or budgets, a
+budget or derate kinder than the limits, a view written at the wrong period,
+a released-grade file that the grade changed, and a frozen item that could
+move unnoticed. Rows GR-1 to GR-6 are its findings. It found both grades'
+constraints, the limits, the design file, the sign-off configuration, the
+layout flow settings, and the period and constraints that the views, the
+harness, the strip and the four-state check read sound. It did not see the
+closing record or the written views, which were not ready. The rows GR-7 and
+GR-8 are faults that the grade's own checks found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - medium
+     - The shared sign-off settings named ``design.json`` (904.2 ps), so a
+       grade configuration that named its own design file could not be read,
+       and without one the bench and power ran at 904.2 ps.
+     - ``design`` moved into each configuration in a commit of its own. Both
+       released configurations validate and pass lock, design and bench.
+     - ``make configs`` in CI; release run of all three configurations
+   * - SG-2
+     - medium
+     - Budgets scaled to 35 % and 55 % of 813.8 ps would pass an ``rst_n``
+       path that misses the chip reset tree's 497 ps.
+     - The grade's limits and constraints keep 316 and 497 ps.
+     - grade sign-off (port budgets, slack); strip
+   * - SG-3
+     - medium
+     - CI only read the grade's configuration, so a constraint pattern that
+       matches nothing or a drifted floorplan setting would show first in the
+       release run.
+     - CI runs the grade's synthesis, placement, placed-design checks,
+       floorplan check and equivalence proof in a lane of its own.
+     - ``make ci`` on a clean clone
+   * - SG-4
+     - low
+     - A grade-only RTL change behind a parameter of a shared unit could
+       rename the released grade's cells.
+     - No RTL change was made. ``rtl/`` stays at ``4a3bdac``.
+     - release run, manifest comparison
+   * - SG-5
+     - low
+     - A locked item that misstates the requirements would make the grade's
+       release unreachable.
+     - The grade's limits were read against the requirements. None misstates
+       them.
+     - ``signoff lock``
+   * - GR-1
+     - medium
+     - The grade's make exports ``CONSTRAINTS_DIR``, ``HARNESS_PERIOD_PS`` and
+       ``XCHECK_PERIOD_NS``. Its sign-off starts the released grade's make
+       for release 1.6's DEF, which then inherited them, and a rebuild there
+       would read the grade's shift constraints in the leakage recovery.
+     - The released grade's make unexports them. ``make released-env`` fails
+       when any is set, and runs before the grade's sign-off.
+     - ``make released-env-case`` in CI (the grade's own make fails it)
+   * - GR-2
+     - medium
+     - ``make signoff`` with no grade now builds and signs off the grade
+       too.
+     - Kept, because a release builds and signs off both grades in one run.
+       The released grade's sign-off and own checks run first and as before.
+     - release run
+   * - GR-3
+     - medium
+     - The grade's frozen start and the released LEF that the pin comparison
+       reads are both rebuilt in the same run from the shared pin settings,
+       so a changed pin setting would move both and pass.
+     - Both grades' pin order files are held to the SHA-256 of release 1.6's
+       pin order view from its manifest, with a moved pin as the failing
+       case.
+     - ``make GRADE=1229 grade-lef-pins``, its case; manifest comparison
+   * - GR-4
+     - low
+     - Run alone with no grade, the scan output register checks read release
+       1.5's layout and the unpatched scripts.
+     - They take the ECO's layout, sign-off and patched copy as their
+       defaults again, as ``ECO_CHECK_VARS`` sets them.
+     - ``make -n`` of each check
+   * - GR-5
+     - low
+     - The hold census read its settings from the grade's flow settings,
+       which only include the shared ones.
+     - It reads the shared floorplan settings, as the floorplan check does.
+     - grade's hold census
+   * - GR-6
+     - low
+     - The floorplan case with one inverter on ``scan_en`` also fails the
+       check as it was before inverter pairs were followed, so it does not
+       show that an even number passes.
+     - Kept as a listed weakness. The grade's own layout, whose ``scan_en``
+       tree has an inverter pair, is the passing case.
+     - grade's floorplan check
+   * - GR-7
+     - medium
+     - The grade's ``scan_en`` tree gained an inverter pair in setup repair,
+       which the floorplan check did not follow, so it failed all 16 chains.
+     - The check follows inverters and counts their parity.
+     - floorplan check and its case
+   * - GR-8
+     - medium
+     - The strip drives ``rst_n`` of four copies from one port. In the first
+       closing run the reset synchronizer sat 180 um from the pin with a
+       100 um net before its first cell (12.8 fF a copy), and the strip
+       missed setup at SS by 12.88 ps though sign-off read +63.8 ps.
+     - The grade places the synchronizer's first stage at the ``rst_n`` pin
+       (``runs/grade-1229-closing.rst``).
+     - strip
