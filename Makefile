@@ -295,6 +295,7 @@ released-env:
 	@echo "released-env: none of $(GRADE_EXPORTS) is set"
 
 released-env-case:
+	@mkdir -p $(BUILD_DIR)
 	@$(MAKE) --no-print-directory GRADE= released-env
 	@if $(MAKE) --no-print-directory GRADE=1229 released-env > $(BUILD_DIR)/released_env_case.log 2>&1; then \
 	    echo "released-env passed the grade's own make, which it must not"; exit 1; fi
