@@ -16,7 +16,7 @@ Ports
 ========== ===== ========= ====== ==========================================
 Port       Width Direction Edge   Function
 ========== ===== ========= ====== ==========================================
-clk        1     in        south  the only clock, 1,105.92 MHz
+clk        1     in        south  the only clock, 1,105.92 or 1,228.8 MHz
 rst_n      1     in        south  synchronous reset, active low
 inst_id    2     in        south  instance-ID straps, static while out of reset
 chain_in   528   in        west   sounding chain from the western neighbour
@@ -32,6 +32,29 @@ Bit *i* of ``chain_out`` leaves the east edge at the same offset, on the same
 layer and with the same shape as bit *i* of ``chain_in`` enters the west edge.
 The same holds for ``result_out`` and ``result_in``, so copies abut with no
 routing between them.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades from the same RTL. They have the same
+ports, pins and outline, and every cycle count in this document holds for
+both. Only the clock and the length of a sounding symbol in cycles differ:
+
+================================= ============== ==============
+Figure                            1,105.92 MHz   1,228.8 MHz
+================================= ============== ==============
+``clk`` period                    904.2 ps       813.8 ps
+``clk`` in scan shift             100 MHz        100 MHz
+chain and result bus delay        316 ps         316 ps
+reset, strap and scan input delay 497 ps         497 ps
+``scan_out`` delay, functional    497 ps         497 ps
+one sounding symbol (35.7 us)     39,481 cycles  43,868 cycles
+================================= ============== ==============
+
+The port budgets are the same in picoseconds in both grades, because the
+neighbour's and the chip reset tree's delays do not scale with the block's
+clock. The 1,228.8 MHz grade is ten times the 122.88 MHz fronthaul sample
+rate.
 
 Chain beat
 ----------

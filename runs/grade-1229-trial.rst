@@ -1,5 +1,5 @@
 Trial of the 1,228.8 MHz grade at placement
-==========================================
+===========================================
 
 This run synthesizes the frozen RTL (``4a3bdac``) at 813.8 ps and places it
 in the released grade's outline, floorplan, pins and macros, to see which

@@ -16,6 +16,22 @@ kumquat_bsel,setup_slack_ns,0.045186
 kumquat_bsel,synth_cells,34644
 kumquat_bsel,timed_endpoints,41518
 kumquat_bsel,wire_length_um,360949
+kumquat_bsel_1229,bench_drain_cycles,4178
+kumquat_bsel_1229,bench_lanes,8
+kumquat_bsel_1229,bench_report_span_cycles,3882
+kumquat_bsel_1229,cell_area_um2,6250.05
+kumquat_bsel_1229,core_area_um2,38251.1
+kumquat_bsel_1229,die_area_um2,39287.4
+kumquat_bsel_1229,drain_rate,1.01094
+kumquat_bsel_1229,excepted_endpoints,0
+kumquat_bsel_1229,exceptions,1
+kumquat_bsel_1229,hold_slack_ns,0.003869
+kumquat_bsel_1229,period_ns,0.8138
+kumquat_bsel_1229,power_mw,30.5913
+kumquat_bsel_1229,setup_slack_ns,0.04318
+kumquat_bsel_1229,synth_cells,35685
+kumquat_bsel_1229,timed_endpoints,41550
+kumquat_bsel_1229,wire_length_um,362547
 kumquat_bsel_eco,bench_drain_cycles,4178
 kumquat_bsel_eco,bench_lanes,8
 kumquat_bsel_eco,bench_report_span_cycles,3882
