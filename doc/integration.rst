@@ -407,3 +407,97 @@ because its obstructions meet the neighbour's at every seam.
 
 ``make signoff`` runs ``make strip`` and ``make strip-cases`` on the views it
 has just written, so every release has passed them.
+
+The 1,228.8 MHz grade
+---------------------
+
+A second grade of the block runs at 1,228.8 MHz (813.8 ps). It is built from
+the same RTL with the same ports, cycle behaviour, macros, floorplan, outline
+and pins, so it drops into the same place of the strip: place its copies
+exactly as in *Placing four copies*. A chip uses four copies of one grade,
+since the grades differ in their clock.
+
+The drop-in is checked three ways on every sign-off. The grade's sign-off
+configuration (``signoff/kumquat_bsel_1229.toml``) holds its ports, pins, pin
+order and outline to the released grade's final DEF, which the same run
+builds, and found no change. ``make GRADE=1229 grade-lef-pins`` compares the
+two abstracts pin by pin (1,225 pins, 1,243 shapes, the same direction, use,
+layer and rectangle) and holds both grades' pin order views to the SHA-256 of
+release 1.6's. The strip is built from the grade's views with the released
+placement.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` writes the grade's views into ``build/1229/views`` with the
+same file names as the released grade's and a manifest of their own. The pin
+order view (``kumquat_bsel_pins.tsv``) is the same file in both grades. Every
+other view differs: the Liberty models and SDC of both modes are timed at
+813.8 ps, and the netlist, parasitics, GDS, scan definition and the
+abstract's obstructions come from the grade's own layout. Take every view
+from one grade's folder.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The clock has the released grade's 27 ps setup and 8 ps hold uncertainty and
+5 % derates. The port budgets stay in picoseconds: 316 ps on the chain and
+result buses, and 497 ps on ``rst_n``, ``inst_id``, ``scan_en``, ``scan_in``
+and, in ``func``, ``scan_out``, counted from the reference arrival as in
+*Reference arrival*. The block keeps 813.8 - 316 - 27 = 470.8 ps for its side
+of a chain or result port and 289.8 ps for a reset, strap or scan input. The
+shift mode is the released grade's, at 10 ns. On the grade's layout the
+reference arrival is:
+
+====== ======== ======== ===================================================
+Corner E (ps)   L (ps)   Register
+====== ======== ======== ===================================================
+SS     211.18   242.91   ``u_chain.chain_out[185]``
+TT     162.70   189.32   ``u_correlation.report_occasion[1]``
+FF     135.93   157.09   ``u_transform.low_byte[15][3]``
+====== ======== ======== ===================================================
+
+The models state these as the minimum and maximum clock tree path of
+``clk``. The clock reaches the last register of a copy 167 ps (FF) and
+260 ps (SS) after the ``clk`` pin, with 41 ps (FF) to 58 ps (SS) of skew,
+the SRAMs and the ``scan_out`` registers counted.
+
+The grade keeps these margins at FF, in ps of slack beyond the uncertainty:
+
+============================ ====== =====
+Path                         Target Kept
+============================ ====== =====
+input port, sign-off         6      13.7
+output port, sign-off        6      48.5
+output port, strip           6      28.2
+input port of copy 0, strip  6      13.9
+abutted seam, harness        6      69.4
+``scan_out``, sign-off       0      62.4
+``scan_out``, strip          0      42.0
+============================ ====== =====
+
+Reset
+~~~~~
+
+In the grade the first stage of the reset synchronizer is placed at the
+``rst_n`` pin, and ``rst_n`` drives one delay cell beside it. The pin
+presents 0.6 fF rather than the released grade's 12.7 fF, so a chip
+reset tree that drives several copies from one buffer sees less load. The
+strip, which drives ``rst_n`` of four copies from one port, keeps 119.1 ps
+of setup at SS on it.
+
+Scan
+~~~~
+
+The chains are built by the same stitching, so each holds 466 or 467 scan
+flip-flops and ends in a register, but the short chains are 3, 5 and 14
+(the released grade's are 3, 10 and 11). A bit shifted through a chain of 467
+scan flip-flops comes out inverted. Take each chain's order from the grade's
+own scan definition.
+
+Power
+~~~~~
+
+The grade draws 30.59 mW at the workload (TT), and its IR-drop run with the
+same feed points reads 0.86 % on VDD and 0.81 % on VSS.
+

@@ -70,7 +70,32 @@ allow for. Change: ``HOLD_INPUT_EXTRACTION_LOSS = 8`` in the grade's flow
 settings, so that every repair and the ECO's port reading start the inputs
 8 ps early.
 
-RESULTS3
+Sign-off passed (SIGNOFF PASS, 29 passed) with +43.2 ps of setup at SS,
+the worst now a transform row sum from a west repeater register
+(``u_chain.chain_west[496]`` to ``u_transform.row_real[3][0][16]``), and
++3.9 ps of hold at FF. The repairs gave the inputs 8 ps more and the hold
+buffers fell from 956 to 923. ``rst_n`` kept +122.0 ps at SS in sign-off and
++119.1 ps in the strip, and ``scan_in`` +59.0 ps in the strip. Every own check
+passed but the hold drift, which now failed on 11 outputs
+(``chain_out[160]`` to ``chain_out[233]``), the router reading them up to
+3.45 ps above sign-off::
+
+    ports         count   router  sign-off  largest excess at
+    inputs          612     6.17     13.71           -0.28 chain_in[36]
+    outputs         609    31.55     48.53            3.45 chain_out[160]
+
+These ports keep 56.7 to 72.8 ps of hold at FF in sign-off, against the 6 ps
+bar, so no margin is short. The ECO writes its port reading after the
+router's own extraction of the final wires, where sign-off extracts them its
+way, and the two differ by a few picoseconds from one layout to the next:
+run 2 had its largest excess on an input, run 3 on a cluster of outputs. Why
+the extractors differ was not traced, as in the released grade. The miss
+stands as a listed open item of the grade. Its deliberate case
+(``hold-drift-case``) did not run on the grade, because it depends on the
+check itself; it ran in the released grade's checks.
+
+Run 3 is the grade's layout: the release run rebuilds it from the same
+files.
 
 Figures
 -------
@@ -78,17 +103,17 @@ Figures
 ============================== =========== =========== ===========
 Figure (sign-off, unless said)  run 1       run 2       run 3
 ============================== =========== =========== ===========
-setup at SS, ``func``          +32.8 ps    +15.8 ps    S3
-hold at FF, both modes         +3.5 ps     +4.4 ps     H3
-hold at SS, both modes         +20.8 ps    +23.3 ps    HS3
-setup at SS, ``shift``         3.70 ns     3.14 ns     SH3
-``rst_n`` setup at SS, strip   -12.88 ps   +129.36 ps  RS3
-power at the workload          30.51 mW    30.58 mW    P3
-standard-cell area             6,243.0 um2 6,251.8 um2 A3
-hold buffers (census)          not counted 956         HB3
-SLVT share (placed checks)     3.6 %       3.6 %       V3
-IR drop, VDD                   0.86 %      0.86 %      IR3
-own checks failed              3           1           OC3
+setup at SS, ``func``          +32.8 ps    +15.8 ps    +43.2 ps
+hold at FF, both modes         +3.5 ps     +4.4 ps     +3.9 ps
+hold at SS, both modes         +20.8 ps    +23.3 ps    +23.0 ps
+setup at SS, ``shift``         3.70 ns     3.14 ns     3.15 ns
+``rst_n`` setup at SS, strip   -12.88 ps   +129.36 ps  +119.10 ps
+power at the workload          30.51 mW    30.58 mW    30.59 mW
+standard-cell area             6,243.0 um2 6,251.8 um2 6,250.1 um2
+hold buffers (census)          not counted 956         923
+SLVT share (placed checks)     3.6 %       3.6 %       4.3 %
+IR drop, VDD                   0.86 %      0.86 %      0.86 %
+own checks failed              3           1           1
 ============================== =========== =========== ===========
 
 Not checked in these runs: the gating proof and the mutant proofs, whose

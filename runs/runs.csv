@@ -52,3 +52,7 @@ scan-out-eco-first,whole sign-off of the scan output ECO before its record (SIGN
 scan-out-eco-record-spoiled,whole sign-off of release 1.5 and the ECO with --record; the ECO rebuilt during the run (SIGNOFF PASS both; own checks failed: views manifest; floorplan; hold paths; hold drift),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
 scan-out-eco-record,whole sign-off of release 1.5 and the scan output ECO with --record (SIGNOFF PASS both),45.2,0.0,5.1,0,0,6200,38997,scan-out-eco.rst
 release-1.6,whole sign-off of release 1.5 and the scan output ECO with the release bars (SIGNOFF PASS both),45.2,0.0,5.1,0,0,6200,38997,release-1.6.rst
+grade-1229-trial,detailed placement at 813.8 ps (ideal clocks),17.5,0.0,not timed,not run,not run,not read,38906,grade-1229-trial.rst
+grade-1229-run1,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: floorplan; hold census; strip),32.8,0.0,3.5,0,0,6243,40402,grade-1229-closing.rst
+grade-1229-run2,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: hold drift),15.8,0.0,4.4,0,0,6252,40409,grade-1229-closing.rst
+grade-1229-run3,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: hold drift),43.2,0.0,3.9,0,0,6250,40184,grade-1229-closing.rst
