@@ -56,3 +56,4 @@ grade-1229-trial,detailed placement at 813.8 ps (ideal clocks),17.5,0.0,not time
 grade-1229-run1,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: floorplan; hold census; strip),32.8,0.0,3.5,0,0,6243,40402,grade-1229-closing.rst
 grade-1229-run2,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: hold drift),15.8,0.0,4.4,0,0,6252,40409,grade-1229-closing.rst
 grade-1229-run3,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: hold drift),43.2,0.0,3.9,0,0,6250,40184,grade-1229-closing.rst
+release-1.7,whole sign-off of both grades with the release bars (SIGNOFF PASS all three; own checks failed: grade hold drift),43.2,0.0,3.9,0,0,6250,40184,release-1.7.rst
