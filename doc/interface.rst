@@ -299,15 +299,16 @@ hypothesis and score, and these status bits:
 
 A report enters a two-entry queue 31 cycles after the drain's last read of its
 subband. With idle slots arriving, it appears on ``result_out`` 33 cycles after
-that read. A report that finds both entries taken is dropped. Room is
-counted after the cycle's placement. The entry placed into the slot presented in
-cycle *n* leaves the queue in cycle *n* + 1, so a report that enters in cycle
-*n* + 1 finds room.
+that read. A report that finds both entries taken is dropped. The entry placed
+into the slot presented in cycle *n* leaves the queue in cycle *n* + 1, so a
+report that enters in cycle *n* + 1 finds room and one that enters in cycle *n*
+does not.
 
 The oldest queued report is placed into the slot presented on ``result_in`` in
-cycle *n* when that slot's ``valid`` is low and the copy is out of reset in cycle
-*n* + 1. It appears on ``result_out`` in cycle *n* + 2 with ``valid`` set, and
-leaves the queue. A slot whose ``valid`` is set always passes unchanged.
+cycle *n* when that slot's ``valid`` is low and the copy is out of reset in
+cycles *n* and *n* + 1. It appears on ``result_out`` in cycle *n* + 2 with
+``valid`` set, and leaves the queue. A slot whose ``valid`` is set always passes
+unchanged.
 
 Reset
 -----
@@ -317,15 +318,16 @@ Let ``rst_n`` be low in cycles *a* to *b* and high before and after.
 
 * The copy is in reset in cycles *a* + 2 to *b* + 2.
 * Beats presented in cycles *a* + 1 to *b* + 1 are never kept, and no report is
-  placed into slots presented in those cycles.
+  placed into slots presented in cycles *a* + 1 to *b* + 2.
 * At the end of cycle *a* + 2 the copy discards all it holds: the open fill, the
-  occasions waiting for or in their drain, beats in flight, queued reports, the
-  pending packet, the counters and a pending ``reports_dropped`` mark. The
-  settings return to their defaults, the
-  occasion number to 0 and every subband's flag is cleared. Beats kept in cycles
-  up to *a* are discarded with the rest. The buffer contents are not cleared.
+  occasions waiting for or in their drain, beats in flight (those presented in
+  cycles *a* − 2 to *a*, which are not written), queued reports, the pending
+  packet, the counters and a pending ``reports_dropped`` mark. The settings
+  return to their defaults, the occasion number to 0 and every subband's flag is
+  cleared. Beats kept in cycles up to *a* are discarded with the rest. The buffer
+  contents are not cleared.
 * The first beat kept after reset is the one presented in cycle *b* + 2, and the
-  first slot that can carry a report is the one presented in cycle *b* + 2.
+  first slot that can carry a report is the one presented in cycle *b* + 3.
 * Both chains pass through in every cycle, in reset too.
 
 ``inst_id`` is sampled through a register. It must be held steady from cycle
