@@ -26,6 +26,10 @@ else
 unexport CONSTRAINTS_DIR HARNESS_PERIOD_PS XCHECK_PERIOD_NS
 endif
 
+# Indent the lines that a deliberate case prints and mark them, so that its
+# expected FAIL lines read apart from a real failure in make's output
+case_lines = sed 's/^/  [case] /'
+
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/gating_proof.mk
@@ -299,7 +303,7 @@ released-env-case:
 	@$(MAKE) --no-print-directory GRADE= released-env
 	@if $(MAKE) --no-print-directory GRADE=1229 released-env > $(BUILD_DIR)/released_env_case.log 2>&1; then \
 	    echo "released-env passed the grade's own make, which it must not"; exit 1; fi
-	@grep "FAIL" $(BUILD_DIR)/released_env_case.log | sed 's/^/  /'
+	@grep "FAIL" $(BUILD_DIR)/released_env_case.log | $(case_lines)
 	@echo "released-env failed the grade's own make, as it must"
 
 # Layout picture of a grade, a generated file drawn by OpenROAD from the grade's final DEF
@@ -335,7 +339,7 @@ grade-lef-pins-case: views
 	    echo "lef pins passed a moved pin, which they must not"; exit 1; fi
 	@grep -q "^lef pins: FAIL pin chain_in\[0\]: shapes" $(VIEWS_LOG_DIR)/case_moved_pin.log || \
 	    { echo "lef pins failed for another reason"; cat $(VIEWS_LOG_DIR)/case_moved_pin.log; exit 1; }
-	@sed 's/^/  /' $(VIEWS_LOG_DIR)/case_moved_pin.log
+	@$(case_lines) $(VIEWS_LOG_DIR)/case_moved_pin.log
 	@echo "lef pins failed a moved pin, as they must"
 	@sed '/^chain_in\[0\]\t/ s/\t2\.220\t/\t2.364\t/' $(VIEWS_DIR)/$(DESIGN_NAME)_pins.tsv > $(VIEWS_LOG_DIR)/case_moved_pin.tsv
 	@if cmp -s $(VIEWS_DIR)/$(DESIGN_NAME)_pins.tsv $(VIEWS_LOG_DIR)/case_moved_pin.tsv; then echo "pin order case: the edit changed nothing"; exit 1; fi
@@ -413,13 +417,13 @@ hold-drift-case: hold-drift
 	@if python3 scripts/hold_drift/drift.py eco=$(HOLD_DRIFT_DIR)/case_eco.rpt signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt \
 	    > $(HOLD_DRIFT_DIR)/case.log 2>&1; then \
 	    echo "hold drift passed a damaged report, which it must not"; exit 1; \
-	else grep "FAIL" $(HOLD_DRIFT_DIR)/case.log; echo "hold drift failed a damaged report, as it must"; fi
+	else grep "FAIL" $(HOLD_DRIFT_DIR)/case.log | $(case_lines); echo "hold drift failed a damaged report, as it must"; fi
 	@sed -f tests/cases/hold_drift/optimistic_port.sed $(REPORTS)/port_hold_eco.tsv > $(HOLD_DRIFT_DIR)/case_ports.tsv
 	@if python3 scripts/hold_drift/drift.py eco=$(REPORTS)/hold_eco.rpt signoff=$(HOLD_DRIFT_DIR)/hold_signoff.rpt \
 	    --router-ports $(HOLD_DRIFT_DIR)/case_ports.tsv --signoff-timing $(SIGNOFF_OUT)/timing/func/FF/sta.tsv \
 	    > $(HOLD_DRIFT_DIR)/case_ports.log 2>&1; then \
 	    echo "hold drift passed a port that the router reads above sign-off, which it must not"; exit 1; \
-	else grep "FAIL" $(HOLD_DRIFT_DIR)/case_ports.log; echo "hold drift failed a port that the router reads above sign-off, as it must"; fi
+	else grep "FAIL" $(HOLD_DRIFT_DIR)/case_ports.log | $(case_lines); echo "hold drift failed a port that the router reads above sign-off, as it must"; fi
 
 signoff-harness:
 	$(CHECK_ROOT)/scripts/harness/run --netlist $(FINAL_NETLIST) --spef $(SIGNOFF_OUT)/parasitics/SS.spef --view $(FINAL_DEF) \
@@ -477,12 +481,12 @@ views-manifest-case: views
 	    --def $(FINAL_DEF) --gds $(FINAL_GDS) --report $(VIEWS_LOG_DIR)/case_report.json --commit case \
 	    --out $(VIEWS_LOG_DIR)/case_manifest.tsv > $(VIEWS_LOG_DIR)/case.log 2>&1; then \
 	    echo "views manifest passed a DEF that sign-off did not judge, which it must not"; exit 1; \
-	else grep "^FAIL" $(VIEWS_LOG_DIR)/case.log; echo "views manifest failed a DEF that sign-off did not judge, as it must"; fi
+	else grep "^FAIL" $(VIEWS_LOG_DIR)/case.log | $(case_lines); echo "views manifest failed a DEF that sign-off did not judge, as it must"; fi
 	@sed -f tests/cases/views/no_late_latency.sed $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib > $(VIEWS_LOG_DIR)/case_latency.lib
 	@if python3 scripts/views_latency.py --lib $(VIEWS_LOG_DIR)/case_latency.lib --corner FF \
 	    --reference $(VIEWS_LOG_DIR)/reference_FF.tsv > $(VIEWS_LOG_DIR)/case_latency.log 2>&1; then \
 	    echo "views latency passed a model without a late clock latency, which it must not"; exit 1; \
-	else grep "FAIL" $(VIEWS_LOG_DIR)/case_latency.log; echo "views latency failed a model without a late clock latency, as it must"; fi
+	else grep "FAIL" $(VIEWS_LOG_DIR)/case_latency.log | $(case_lines); echo "views latency failed a model without a late clock latency, as it must"; fi
 
 # Agreement of the SS, TT and FF timing views with flat timing of the four-copy harness
 model-agreement: views
@@ -505,7 +509,7 @@ model-agreement-shift: views
 	    echo "model comparison passed a late scan_out arc, which it must not"; exit 1; fi
 	@grep -q "^model comparison: FAIL at SS" $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log || \
 	    { echo "model comparison did not run on the late scan_out arc"; tail -5 $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log; exit 1; }
-	@grep -E "^arc shift|^model comparison: .*scan_out copy|^model comparison: FAIL" $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log | sed 's/^/  /'
+	@grep -E "^arc shift|^model comparison: .*scan_out copy|^model comparison: FAIL" $(MODELS_SHIFT_DIR)/case_late_scan_out_arc.log | $(case_lines)
 	@echo "model comparison failed the late scan_out arc, as it must"
 
 # Seam hold check on a copy of the FF table with one seam at 5.0 ps, which must fail
@@ -518,7 +522,7 @@ harness-interface-hold-case:
 	    echo "harness interface hold passed a seam at 5.0 ps of hold, which it must not"; exit 1; fi
 	@grep -q "^harness interface hold: FAIL, FF .* 5.00 ps .*under the 6.0 ps bar" $(HARNESS_CASE_DIR)/case_interface_hold.log || \
 	    { echo "harness interface hold did not fail on the bar"; cat $(HARNESS_CASE_DIR)/case_interface_hold.log; exit 1; }
-	@grep "FAIL" $(HARNESS_CASE_DIR)/case_interface_hold.log | sed 's/^/  /'
+	@grep "FAIL" $(HARNESS_CASE_DIR)/case_interface_hold.log | $(case_lines)
 	@echo "harness interface hold failed a seam at 5.0 ps of hold, as it must"
 
 placed-def: $(RESULTS)/3_place.odb
@@ -562,7 +566,7 @@ check-placed-cases: $(RESULTS)/3_place.odb
 	    if CHECK_LIBS="$(SLOW_LIBS)" CHECK_SLVT_PCT=32 CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc CHECK_EDIT=$$edit \
 	        $(router) flow/check_placed.tcl > $(FLOW_DIR)/case_$$(basename $$case).log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep '^FAIL' $(FLOW_DIR)/case_$$(basename $$case).log | head -3 | sed 's/^/  /'; fi; \
+	    else grep '^FAIL' $(FLOW_DIR)/case_$$(basename $$case).log | head -3 | $(case_lines); fi; \
 	done; exit $$status
 
 # Floorplan check of the placed design and the flow settings
@@ -581,7 +585,7 @@ check-floorplan-cases: $(RESULTS)/3_place.odb
 	    echo "Case $$case"; \
 	    if $(FLOORPLAN_CHECK) --placed $$def --start $(START_DEF) --settings $$settings > $$copy.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep '^FAIL' $$copy.log | sed 's/^/  /'; fi; \
+	    else grep '^FAIL' $$copy.log | $(case_lines); fi; \
 	done; exit $$status
 
 # CI: synthesis, the flow through placement, and the checks of the placed design
@@ -618,7 +622,7 @@ lockstep-case:
 	@if scripts/lockstep/run --rtl $(LOCKSTEP_DIR)/case/rtl --out $(LOCKSTEP_DIR)/case/run > $(LOCKSTEP_DIR)/case.log 2>&1; then \
 	    echo "lockstep passed $(LOCKSTEP_CASE), which it must not"; exit 1; \
 	elif grep -q "^lockstep: FAIL, differences in" $(LOCKSTEP_DIR)/case.log; then \
-	    grep -E "^\+test|first difference|^lockstep: FAIL" $(LOCKSTEP_DIR)/case.log | cut -c 1-160; \
+	    grep -E "^\+test|first difference|^lockstep: FAIL" $(LOCKSTEP_DIR)/case.log | cut -c 1-160 | $(case_lines); \
 	    echo "lockstep failed $(LOCKSTEP_CASE), as it must"; \
 	else tail -5 $(LOCKSTEP_DIR)/case.log; echo "lockstep failed $(LOCKSTEP_CASE) for another reason"; exit 1; fi
 
@@ -626,7 +630,7 @@ lockstep-case:
 macro-power-case:
 	@if python3 scripts/macro_power.py tests/cases/macro_power/half_clocked_buffer.tsv > $(BUILD_DIR)/macro_power_case.log 2>&1; then \
 	    echo "macro power check passed a macro under its figure, which it must not"; exit 1; \
-	else grep "FAIL" $(BUILD_DIR)/macro_power_case.log; echo "macro power check failed a macro under its figure, as it must"; fi
+	else grep "FAIL" $(BUILD_DIR)/macro_power_case.log | $(case_lines); echo "macro power check failed a macro under its figure, as it must"; fi
 
 # Own checks on deliberate faults
 check-cases: check-floorplan-cases check-placed-cases clock-report-case xcheck-case macro-power-case \
@@ -651,7 +655,7 @@ mutant-cases:
 	MUTANT_CASE_JOBS=$(MUTANT_CASE_JOBS) scripts/mutant_cases
 	@if scripts/mutant_cases --table tests/cases/mutants/unchanged_runs.tsv > $(BUILD_DIR)/mutant_cases_unchanged.log 2>&1; then \
 	    echo "mutant cases passed a patch that changes nothing, which they must not"; exit 1; \
-	else grep "FAIL" $(BUILD_DIR)/mutant_cases_unchanged.log; echo "mutant cases failed a patch that changes nothing, as they must"; fi
+	else grep "FAIL" $(BUILD_DIR)/mutant_cases_unchanged.log | $(case_lines); echo "mutant cases failed a patch that changes nothing, as they must"; fi
 
 # Sequential proofs at the block's ports: a patch that changes nothing, the surviving mutant that the part
 # proofs leave undecided, and a mutant that changes chain_out, which must fail
@@ -663,7 +667,7 @@ mutant-proofs:
 	done; \
 	if scripts/mutant_proof/run --seconds 300 tests/cases/mutants/repeater_bit.diff > $(BUILD_DIR)/mutant_proof_case.log 2>&1; then \
 	    echo "mutant proof passed a changed chain_out, which it must not"; status=1; \
-	else grep "FAIL" $(BUILD_DIR)/mutant_proof_case.log; echo "mutant proof failed a changed chain_out, as it must"; fi; \
+	else grep "FAIL" $(BUILD_DIR)/mutant_proof_case.log | $(case_lines); echo "mutant proof failed a changed chain_out, as it must"; fi; \
 	exit $$status
 
 # Part proofs of tests/cases/mutants/equivalence.tsv: the surviving mutants that change no output of the part

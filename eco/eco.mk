@@ -107,7 +107,7 @@ define scan_capture_case
 	    echo "scan capture passed $(4), which it must not"; exit 1; fi
 	@grep -q "$(3)" $(BUILD_DIR)/scan_shift/case_$(1).log || \
 	    { echo "scan capture failed for another reason"; tail -5 $(BUILD_DIR)/scan_shift/case_$(1).log; exit 1; }
-	@grep -E "$(3)|FAIL" $(BUILD_DIR)/scan_shift/case_$(1).log | cut -c 1-160 | sed 's/^/  /'
+	@grep -E "$(3)|FAIL" $(BUILD_DIR)/scan_shift/case_$(1).log | cut -c 1-160 | $(case_lines)
 	@echo "scan capture failed $(4), as it must"
 endef
 
@@ -133,7 +133,7 @@ scan-enable-case: eco-tree
 	    echo "scan enable paths passed release 1.5's feed-through to scan_out, which they must not"; exit 1; fi
 	@grep -q "scan enable: scan_en reaches scan_out" $(SCAN_ENABLE_DIR)/case_feedthrough.log || \
 	    { echo "scan enable paths failed for another reason"; tail -5 $(SCAN_ENABLE_DIR)/case_feedthrough.log; exit 1; }
-	@grep -o "scan enable: scan_en reaches.*" $(SCAN_ENABLE_DIR)/case_feedthrough.log | head -1 | sed 's/^/  /'
+	@grep -o "scan enable: scan_en reaches.*" $(SCAN_ENABLE_DIR)/case_feedthrough.log | head -1 | $(case_lines)
 	@echo "scan enable paths failed release 1.5's feed-through to scan_out, as they must"
 
 # Four-state check of the control outputs after reset on the ECO's netlist, and
@@ -148,7 +148,7 @@ xcheck-netlist-case: $(CHECKED_LAYOUT) eco-tree
 	    echo "four-state check passed a scan_out register without a clock, which it must not"; exit 1; fi
 	@grep -q "unknown control output scan_out" $(ECO_CHECK_DIR)/xcheck_case.log || \
 	    { echo "four-state check failed for another reason"; tail -5 $(ECO_CHECK_DIR)/xcheck_case.log; exit 1; }
-	@grep -m 2 "unknown control output" $(ECO_CHECK_DIR)/xcheck_case.log | sed 's/^/  /'
+	@grep -m 2 "unknown control output" $(ECO_CHECK_DIR)/xcheck_case.log | $(case_lines)
 	@echo "four-state check failed a scan_out register without a clock, as it must"
 
 # Shift harness with the port buffer of scan_out[5] fed past its register, which must fail
@@ -164,7 +164,7 @@ harness-feed-through-case: views eco-tree
 	    echo "harness passed a feed-through from scan_en to scan_out, which it must not"; exit 1; fi
 	@grep -q "^harness timing: feed-through from scan_en to scan_out" $(HARNESS_CASE_DIR)/case_feed_through.log || \
 	    { echo "harness did not find the feed-through"; tail -5 $(HARNESS_CASE_DIR)/case_feed_through.log; exit 1; }
-	@grep "^harness timing: feed-through" $(HARNESS_CASE_DIR)/case_feed_through.log | sed 's/^/  /'
+	@grep "^harness timing: feed-through" $(HARNESS_CASE_DIR)/case_feed_through.log | $(case_lines)
 	@echo "harness failed a feed-through from scan_en to scan_out, as it must"
 
 # Patches apply and the ECO's sign-off configuration reads, for CI, which builds no routed layout
@@ -185,7 +185,7 @@ scan-out-slack-case:
 	    echo "scan out slack passed release 1.5's scan_out, which it must not"; exit 1; fi
 	@grep -q "not at a scan_out register" $(ECO_DIR)/case_scan_out_slack.log || \
 	    { echo "scan out slack failed for another reason"; tail -5 $(ECO_DIR)/case_scan_out_slack.log; exit 1; }
-	@grep -m 2 "not at a scan_out register" $(ECO_DIR)/case_scan_out_slack.log | sed 's/^/  /'
+	@grep -m 2 "not at a scan_out register" $(ECO_DIR)/case_scan_out_slack.log | $(case_lines)
 	@echo "scan out slack failed release 1.5's scan_out, as it must"
 
 # Floorplan check of release 1.5's layout, whose chains end in no register, which must fail
@@ -196,7 +196,7 @@ floorplan-register-case: eco-tree
 	    echo "floorplan check passed chains without a scan_out register, which it must not"; exit 1; fi
 	@grep -q "0 of 16 chains end in a register" $(ECO_DIR)/case_floorplan_register.log || \
 	    { echo "floorplan check failed for another reason"; grep FAIL $(ECO_DIR)/case_floorplan_register.log | head -3; exit 1; }
-	@grep "FAIL" $(ECO_DIR)/case_floorplan_register.log | sed 's/^/  /'
+	@grep "FAIL" $(ECO_DIR)/case_floorplan_register.log | $(case_lines)
 	@echo "floorplan check failed chains without a scan_out register, as it must"
 
 # Any own check alone on the ECO's layout, such as make eco-check-strip

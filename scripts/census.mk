@@ -26,22 +26,22 @@ hold-census-cases:
 	    echo "Case $$case"; \
 	    if $(CENSUS) --def $$def --lef $$lefs --out $$copy.out > $$copy.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep '^FAIL' $$copy.log | sed 's/^/  /'; fi; \
+	    else grep '^FAIL' $$copy.log | $(case_lines); fi; \
 	done; \
 	echo "Case a limit below the count"; \
 	if $(CENSUS) --def $(CENSUS_DEF) --lef $(CELL_LEFS) --out $(CENSUS_OUT)/cases/limit --max-buffers 0 \
 	    > $(CENSUS_OUT)/cases/limit.log 2>&1; then \
 	    echo "  passed, which it must not"; status=1; \
-	else grep '^FAIL' $(CENSUS_OUT)/cases/limit.log | sed 's/^/  /'; fi; \
+	else grep '^FAIL' $(CENSUS_OUT)/cases/limit.log | $(case_lines); fi; \
 	echo "Case one hold buffer over the bar of $(CENSUS_MAX_BUFFERS)"; \
 	if [ -z "$(CENSUS_MAX_BUFFERS)" ]; then echo "  no bar given"; exit 1; fi; \
 	python3 tests/cases/census/hold_chain_def.py --buffers $$(( $(CENSUS_MAX_BUFFERS) + 1 )) \
-	    --out $(CENSUS_OUT)/cases/over_bar.def | sed 's/^/  /'; \
+	    --out $(CENSUS_OUT)/cases/over_bar.def | $(case_lines); \
 	if $(CENSUS) --def $(CENSUS_OUT)/cases/over_bar.def --lef $(CELL_LEFS) --out $(CENSUS_OUT)/cases/over_bar \
 	    --max-buffers $(CENSUS_MAX_BUFFERS) > $(CENSUS_OUT)/cases/over_bar.log 2>&1; then \
 	    echo "  passed, which it must not"; status=1; \
 	elif grep -q "^FAIL $$(( $(CENSUS_MAX_BUFFERS) + 1 )) hold buffers, more than $(CENSUS_MAX_BUFFERS)$$" $(CENSUS_OUT)/cases/over_bar.log; then \
-	    grep '^FAIL' $(CENSUS_OUT)/cases/over_bar.log | sed 's/^/  /'; \
+	    grep '^FAIL' $(CENSUS_OUT)/cases/over_bar.log | $(case_lines); \
 	else echo "  failed for another reason"; tail -3 $(CENSUS_OUT)/cases/over_bar.log; status=1; fi; \
 	exit $$status
 
@@ -72,7 +72,7 @@ hold-paths-cases:
 	if HOLD_PATHS_MODE=func HOLD_PATHS_SPEF=$(HOLD_PATHS_OUT)/cases/missing.spef HOLD_PATHS_OUT=$(HOLD_PATHS_OUT)/cases/spef \
 	    $(hold_paths_run) > $(HOLD_PATHS_OUT)/cases/missing_spef.log 2>&1; then \
 	    echo "  passed, which it must not"; status=1; \
-	else grep 'FAIL' $(HOLD_PATHS_OUT)/cases/missing_spef.log | sed 's/^/  /'; fi; \
+	else grep 'FAIL' $(HOLD_PATHS_OUT)/cases/missing_spef.log | $(case_lines); fi; \
 	for case in tests/cases/census/*.rpt.sed; do \
 	    copy=$(HOLD_PATHS_OUT)/cases/$$(basename $$case .rpt.sed); \
 	    rm -rf $$copy; mkdir -p $$copy; cp $(HOLD_PATHS_OUT)/*.tsv $(HOLD_PATHS_OUT)/*.rpt $$copy/; \
@@ -80,5 +80,5 @@ hold-paths-cases:
 	    echo "Case $$case"; \
 	    if python3 scripts/hold_paths/decompose.py --folder $$copy > $$copy.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep '^FAIL' $$copy.log | sed 's/^/  /'; fi; \
+	    else grep '^FAIL' $$copy.log | $(case_lines); fi; \
 	done; exit $$status

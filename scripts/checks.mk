@@ -29,7 +29,7 @@ scan-restitch-case: $(CHECK_LAYOUT)
 	    echo "scan re-stitch passed a cut chain, which it must not"; exit 1; fi
 	@grep -q "scan restitch: chain [0-9]* reaches 0 scan pins" $(BUILD_DIR)/scan_restitch/case/run.log || \
 	    { echo "scan re-stitch did not stop at the cut chain"; tail -5 $(BUILD_DIR)/scan_restitch/case/run.log; exit 1; }
-	@grep -o "scan restitch: chain.*" $(BUILD_DIR)/scan_restitch/case/run.log | sed 's/^/  /'
+	@grep -o "scan restitch: chain.*" $(BUILD_DIR)/scan_restitch/case/run.log | $(case_lines)
 	@echo "scan re-stitch failed a cut chain, as it must"
 
 # Four-copy harness: abutment and flat timing of every interface bit at SS and FF
@@ -50,7 +50,7 @@ harness-cases: $(CHECK_LAYOUT)
 	        --clock $(if $(filter 3_place.odb,$(notdir $(CHECK_LAYOUT))),ideal,propagated) \
 	        --out $(BUILD_DIR)/harness/case_$$name $$case > $(BUILD_DIR)/harness/runs/case_$$name.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep -m 3 'FAIL' $(BUILD_DIR)/harness/runs/case_$$name.log | sed 's/^/  /'; fi; \
+	    else grep -m 3 'FAIL' $(BUILD_DIR)/harness/runs/case_$$name.log | $(case_lines); fi; \
 	done; exit $$status
 
 # Four-copy harness on the routed netlist and its extracted wires, flat at every corner
@@ -68,5 +68,5 @@ model-agreement-case:
 	    echo "model comparison passed a late arc, which it must not"; exit 1; fi
 	@grep -q "^model comparison: FAIL at SS" $(BUILD_DIR)/harness/runs/case_late_output_arc.log || \
 	    { echo "model comparison did not run on the late arc"; tail -5 $(BUILD_DIR)/harness/runs/case_late_output_arc.log; exit 1; }
-	@grep -E "^arc shift|513\)|^model comparison: FAIL" $(BUILD_DIR)/harness/runs/case_late_output_arc.log | sed 's/^/  /'
+	@grep -E "^arc shift|513\)|^model comparison: FAIL" $(BUILD_DIR)/harness/runs/case_late_output_arc.log | $(case_lines)
 	@echo "model comparison failed the late arc, as it must"

@@ -51,14 +51,14 @@ power-census-cases:
 	    echo "Case $$case"; \
 	    if $(POWER_CENSUS) --def $$def --signoff $$signoff --dump $$dump --out $$copy.out > $$copy.log 2>&1; then \
 	        echo "  passed, which it must not"; status=1; \
-	    else grep '^FAIL' $$copy.log | sed 's/^/  /'; fi; \
+	    else grep '^FAIL' $$copy.log | $(case_lines); fi; \
 	    rm -f $$cases/*.def $$cases/*.vcd; \
 	done; \
 	echo "Case a missing dump"; \
 	if $(POWER_CENSUS) --def $(POWER_CENSUS_DEF) --signoff $(POWER_CENSUS_SIGNOFF) --dump $$cases/missing.vcd \
 	    --out $$cases/missing.out > $$cases/missing.log 2>&1; then \
 	    echo "  passed, which it must not"; status=1; \
-	else grep '^FAIL' $$cases/missing.log | sed 's/^/  /'; fi; \
+	else grep '^FAIL' $$cases/missing.log | $(case_lines); fi; \
 	exit $$status
 
 # Census with one gated flip-flop moved onto the ungated tree, which must split its group by root
