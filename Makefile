@@ -224,7 +224,7 @@ $(FLOW_DIR)/eco.sha256: FORCE
 	$(call hash_stamp,flow/eco.tcl flow/extract.tcl flow/hold_repair.tcl flow/hold_trim.tcl flow/vt_recover.tcl)
 
 $(RESULTS)/7_eco.def: $(RESULTS)/6_final.gds $(FLOW_DIR)/eco.sha256 $(ECO_SPEF_DIR)/FF.spef
-	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) EXTRACT_LEFS="$(EXTRACT_LEFS)" $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	@grep -q "Number of violations = 0\." $(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base/7_eco.log || \
 	    { echo "ECO routing left violations"; exit 1; }
 

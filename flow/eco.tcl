@@ -24,6 +24,29 @@ proc eco_net_pins { block } {
   return $pins
 }
 
+# Extract the wires into a SPEF and read it at both corners
+# With ECO_SIGNOFF_EXTRACTION = 1 the wires are extracted as sign-off extracts
+# them, by flow/extract.tcl in OpenROAD on a DEF of the database, because the
+# router's own extraction reads the wires' capacitance higher than sign-off's.
+set ::signoff_extraction [expr {[info exists ::env(ECO_SIGNOFF_EXTRACTION)] && $::env(ECO_SIGNOFF_EXTRACTION)}]
+proc eco_extract { stem } {
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  if { $::signoff_extraction } {
+    set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/${stem}_wires.def
+    set ::env(EXTRACT_SPEF) $spef
+    write_def $::env(EXTRACT_DEF)
+    exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_ROOT)/flow/extract.tcl \
+      >& $::env(LOG_DIR)/${stem}_extract.log
+    puts "eco: parasitics of $::env(EXTRACT_DEF) extracted as sign-off extracts them"
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+  }
+}
+
 # Read the parasitics of each corner, extracted as sign-off extracts them where given
 define_process_corner -ext_model_index 0 X
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
@@ -102,8 +125,8 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# Start the inputs early again, since the recovery and the report extract with the router
-if { [info exists router_input_loss] } {
+# Start the inputs early again where the recovery and the report extract with the router
+if { [info exists router_input_loss] && !$::signoff_extraction } {
   set ::env(HOLD_INPUT_EXTRACTION_LOSS) $router_input_loss
   apply_port_budgets $::env(REPAIR_SDC_FILE)
 }
@@ -116,9 +139,7 @@ write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_mast
 write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
 
 # Report the result on freshly extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-read_spef $::env(RESULTS_DIR)/7_eco.spef
+eco_extract 7_eco
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min

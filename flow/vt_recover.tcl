@@ -1,9 +1,7 @@
 # Leakage recovery on the routed layout
 
 # Extract the wires as the ECO left them
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco_vt.spef
-read_spef $::env(RESULTS_DIR)/7_eco_vt.spef
+eco_extract 7_eco_vt
 
 # Return the total leakage at a corner in mW
 proc vt_leakage { corner } {

@@ -26,5 +26,13 @@ export PORT_REGISTERS_AT_PINS = rst_n
 # Timing repair
 # The router reads a chain input's hold up to 7.03 ps above sign-off's
 # extraction here, against 6 ps in the released grade, so the inputs' budgets
-# start 8 ps earlier for every repair and for the ECO's port reading.
+# start 8 ps earlier for every repair before the ECO.
 export HOLD_INPUT_EXTRACTION_LOSS = 8
+
+# ECO: leakage recovery and closing reports on sign-off's extraction
+# The router's own extraction reads the wires' capacitance about 16 % above
+# sign-off's. The port budgets count from an east repeater register that shares
+# its leaf buffer with most chain_out registers, so the router reads those
+# outputs' hold above sign-off. The ECO therefore reads sign-off's extraction
+# after routing too, with the inputs at their sign-off budget.
+export ECO_SIGNOFF_EXTRACTION = 1
