@@ -89,13 +89,15 @@ bar, so no margin is short. The ECO writes its port reading after the
 router's own extraction of the final wires, where sign-off extracts them its
 way, and the two differ by a few picoseconds from one layout to the next:
 run 2 had its largest excess on an input, run 3 on a cluster of outputs. Why
-the extractors differ was not traced, as in the released grade. The miss
-stands as a listed open item of the grade. Its deliberate case
+the extractors differ was not traced here. The miss was closed later by
+reading sign-off's extraction in the ECO after routing
+(``runs/grade-1229-eco-extraction.rst``). Its deliberate case
 (``hold-drift-case``) did not run on the grade, because it depends on the
 check itself; it ran in the released grade's checks.
 
-Run 3 is the grade's layout: the release run rebuilds it from the same
-files.
+Run 3 is release 1.7's layout, which its release run rebuilt from the same
+files. The grade's layout of today differs from it only in the threshold of
+482 cells (``runs/grade-1229-eco-extraction.rst``).
 
 Figures
 -------

@@ -57,3 +57,5 @@ grade-1229-run1,whole sign-off of the grade with --record (SIGNOFF PASS; own che
 grade-1229-run2,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: hold drift),15.8,0.0,4.4,0,0,6252,40409,grade-1229-closing.rst
 grade-1229-run3,whole sign-off of the grade with --record (SIGNOFF PASS; own checks failed: hold drift),43.2,0.0,3.9,0,0,6250,40184,grade-1229-closing.rst
 release-1.7,whole sign-off of both grades with the release bars (SIGNOFF PASS all three; own checks failed: grade hold drift),43.2,0.0,3.9,0,0,6250,40184,release-1.7.rst
+signoff-4c47abe,make signoff of both grades (SIGNOFF PASS all three; own checks failed: grade hold drift),43.2,0.0,3.9,0,0,6250,40184,grade-1229-eco-extraction.rst
+signoff-bc558bc,make signoff of both grades with the grade's ECO on sign-off's extraction (SIGNOFF PASS all three; every own check passed; grade SIGNOFF PASS with the release bars),46.1,0.0,3.9,0,0,6250,40184,grade-1229-eco-extraction.rst
